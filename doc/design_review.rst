@@ -1,0 +1,130 @@
+Design review
+=============
+
+The first architecture was read against the requirements in three independent passes, one for ordinary operation,
+one for limits, errors and mode changes, and one for the budgets. A second reading of the plan later added six cases
+(13 to 18). Each finding below gives the failing case, its severity, the fix now in the plan, and the run that covers
+it. Bench runs are named by their plusargs (``test=...``) in the self-checking testbench; model runs are the Murphi
+models of ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A repaired beam with its spare one grid row down targets the bank that the drain reads in that cycle. With 82
+       such beams a shot took 512 + 1 + 82 = 595 cycles against 560.
+     - serious
+     - The drain owns the read port and the crossbar the write port. Pending dose is a plain byte-masked write, with an
+       occupancy bit per row in place of a clearing write.
+     - ``test=workload`` (same-column spares, ``shot_cycles`` 514)
+   * - 2
+     - 82 defective beams in beats 160 to 170 with every spare in bank 2 need about 82 grant cycles, about 70 stalls
+       against the 46 left.
+     - serious
+     - Requests for one row of a bank merge into one masked write. The map rules are part of the record format and the
+       reference model checks them. The stall bound for a map outside rule 3 is stated.
+     - ``test=bunched``, ``test=rule3``, map-rule checks of the reference model
+   * - 3
+     - Beam 4088 (beat 511) with spare 0 and offset 1 was written after beat 0 of the next shot had drained row 0.
+       Beam 1 with spare 4095 and offset 1 read a stale dose through a read-modify-write and wrote it back doubled.
+     - serious
+     - Lateness is judged against the drain for every request (the late rule), and with no read-modify-write nothing
+       stale is read back.
+     - ``test=boundary``, the bank pipeline model
+   * - 4
+     - With 513 words per shot the forwarded clocks parked high after every other shot, so a reset between shots
+       dropped them and the blanker took the edge as a word.
+     - serious
+     - A header word makes 514 words per shot, so the clocks are low between shots. The blanker receiver is reset with
+       ``core_rst_n``.
+     - ``test=core_reset`` (edge count of the link receiver)
+   * - 5
+     - A core reset at beat 99 restarted the beat count while the rasterizer went on with beat 100, so records and
+       drains were applied to the wrong beams.
+     - serious
+     - After a core reset or a framing error the input drops beats through the next ``rast_last`` and restarts at
+       beat 0 with a flushed prefetch.
+     - ``test=core_reset``
+   * - 6
+     - Beam 100 repaired to beam 200, which was later marked dead, put level 11 on the dead beam.
+     - serious
+     - Pending dose is added only to a good beam, otherwise dropped and flagged. The map rules forbid such a spare.
+     - ``test=dead_spare``
+   * - 7
+     - M6 and M8 are both horizontal, so an M5/M6 grid under an M8/M9 mesh has no crossings for vias. The IR budget
+       had no logic power, and about 2 W/mm2 scaled from a measured ASAP7 figure gives 2.9 to 3.6%.
+     - serious
+     - M7 straps join the two. The grid is fed at bump sites 50 um apart or closer, and the workload's logic power is
+       included.
+     - sign-off ``grid`` and ``ir`` on the routed database
+   * - 8
+     - FS changed from 240 to 200 while a beat with dose 230 was between stages 2 and 7, so 30 units were neither
+       spread nor counted.
+     - minor
+     - The core takes a configuration set at beat 0 of a shot, and each slot carries its FS.
+     - ``test=config``
+   * - 9
+     - With FS 255 a dose of 250 rounded to 16, which is 0 on 4 bits.
+     - minor
+     - The rounded value saturates at 15.
+     - ``test=config`` (FS 255, doses 248 to 255)
+   * - 10
+     - With four taps, lane 0 of beat ``b`` spreads to lane 7 of beat ``b+7``, which a slot of 9 bytes does not hold.
+     - minor
+     - The line buffer holds the lower-left tap too (10 bytes a slot with four taps).
+     - ``scripts/bench_taps.sh`` (bench at ``NEIGHBOR_TAPS`` 2 and 4)
+   * - 11
+     - 224 x 112 um at 12,865 um2 is 51.3%, and 112 um is not a whole number of rows.
+     - minor
+     - The outline is derived from the first synthesis, 2:1, in whole rows.
+     - the floorplan check in CI
+   * - 12
+     - The west budget inside the block is 892.857 - 580 - 25 = 288 ps, not 310.
+     - minor
+     - Corrected in the plan. The input flops sit at the pins.
+     - sign-off timing of the ``rast_*`` ports
+   * - 13
+     - A shot cut at beat 199 leaves pending dose for beat 500 in bank 4 with its occupancy bit set. Two shots later
+       the parity repeats and beam 4000 receives the old dose. Offset-1 dose of the cut shot lands in a later shot.
+     - serious
+     - All occupancy bits are cleared once the cut shot's last beat has drained, before any beat of the next shot can
+       write.
+     - ``test=framing``
+   * - 14
+     - An AHB reset alone clears the map FIFO's write pointer while the core's read pointer stays, so the core replays
+       old records, and an old record for a beam can overwrite a newer one.
+     - serious
+     - A link session closes both ends of every crossing on either reset and reopens them only after both ends have
+       acknowledged. The configuration transfer register has no reset, so a cut transfer is complete or absent.
+     - ``test=ahb_reset``
+   * - 15
+     - An asynchronous reset assertion into synchronous-reset logic can reach the address flop of a lookup macro a
+       cycle before its write enable, and write a map row to the wrong address.
+     - serious
+     - Both resets are synchronized in assertion and release, and the synchronized reset is timed as an ordinary path.
+     - sign-off ``crossings`` and ``slack``
+   * - 16
+     - A ``rast_ready`` budget of 288 ps counted from the ``core_clk`` port leaves 18 ps once the tree's insertion
+       delay is in.
+     - wrong for this plan
+     - Port budgets count from the mean clock arrival at the registers, as the chip's clock tree balances the block's
+       insertion delay. The integration notes state it.
+     - sign-off ``sdc`` and ``clocks`` (port registers near the mean arrival)
+   * - 17
+     - An AHB write whose address phase comes one cycle after ``hresetn`` rises is accepted on the bus while
+       ``brm_csr`` is still in its synchronized reset, and is lost.
+     - serious
+     - The address phase is captured outside the synchronized reset, and the data phase waits until the reset ends.
+     - ``test=ahb_reset``
+   * - 18
+     - A shot cut at beat 198 sends 201 words, so the forwarded clocks park high and every later shot starts on a
+       falling edge.
+     - serious
+     - A cut shot with an even number of beats gets a padding word before its trailer.
+     - ``test=framing``

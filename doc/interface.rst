@@ -1,0 +1,391 @@
+Interface of brm_slice
+======================
+
+The slice takes eight 8-bit doses per core cycle from the rasterizer on its west edge, repairs and spreads them, and
+sends 4-bit doses to the blanker over four source-synchronous DDR lane groups on its east edge. Control registers and
+the defect map are reached over AHB-Lite on the north edge. This note gives what is seen at the ports and registers.
+The pipeline behind them is in the plan.
+
+Beams and beats
+---------------
+
+The slice serves 4,096 beams on a 64 x 64 grid. Beam ``n`` sits in grid row ``n[11:6]`` and column ``n[5:0]``. A beat
+is eight neighbouring beams of one row: beat ``b`` holds beams ``8b`` to ``8b+7``, and lane ``i`` of the beat is beam
+``8b+i``. A shot is 512 beats, always in order 0 to 511.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table, except the resets and the scan and test controls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     - ``core_clk``
+     - Core clock, 1.12 GHz (892.857 ps)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - Core domain reset, active low
+   * - ``rast_valid``
+     - in
+     - 1
+     - west
+     - ``core_clk``
+     - A beat is offered
+   * - ``rast_ready``
+     - out
+     - 1
+     - west
+     - ``core_clk``
+     - The slice takes the offered beat at this edge. Driven straight from a flop
+   * - ``rast_dose``
+     - in
+     - 64
+     - west
+     - ``core_clk``
+     - Dose of lane ``i`` in bits ``8i+7:8i``
+   * - ``rast_tag``
+     - in
+     - 8
+     - west
+     - ``core_clk``
+     - Shot tag, taken from beat 0 of each shot
+   * - ``rast_last``
+     - in
+     - 1
+     - west
+     - ``core_clk``
+     - Marks the last beat (511) of a shot
+   * - ``blk_clk0`` to ``blk_clk3``
+     - out
+     - 1 each
+     - east
+     - ``fclk0`` to ``fclk3``
+     - Forwarded clock of lane group ``g``
+   * - ``blk_d0`` to ``blk_d3``
+     - out
+     - 8 each
+     - east
+     - ``fclk0`` to ``fclk3``
+     - Data of lane group ``g``, edge aligned to ``blk_clkg``, both edges
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     - ``hclk``
+     - AHB clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - north
+     - async
+     - AHB domain reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - 
+     - north
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - 
+     - north
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``ahb_irq``
+     - out
+     - 1
+     - north
+     - ``hclk``
+     - Interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - 
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - 
+     - Test mode: bypasses the reset synchronizers and enables every clock gate
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - south
+     - 
+     - Scan chains. ``scan_out`` is driven low until scan is inserted
+
+The rasterizer keeps ``rast_dose``, ``rast_tag`` and ``rast_last`` stable while ``rast_valid`` is high and the beat
+has not been taken. A beat is taken at each rising edge of ``core_clk`` where ``rast_valid`` and ``rast_ready`` are
+both high.
+
+Defect record
+-------------
+
+Each beam has a 32-bit record in the defect map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``state``
+     - 0 good, 1 repaired, 2 dead, 3 reserved (handled as dead)
+   * - 13:2
+     - ``spare``
+     - Spare beam that takes this beam's dose, for a repaired beam
+   * - 14
+     - ``offset``
+     - Shot offset of the spare's dose: 0 the same shot, 1 the next shot
+   * - 30:15
+     - reserved
+     - Written as zero
+   * - 31
+     - ``parity``
+     - Even parity: the XOR of all 32 bits is 0
+
+A record whose 32 bits have odd parity is handled as a dead beam and sets the parity flag of its shot, not the dead
+flag. The all-zero record is a good beam.
+
+Map rules
+~~~~~~~~~
+
+A map must keep three rules. The reference model checks every map against them.
+
+1. A spare is a good beam.
+2. A spare serves at most one repaired beam.
+3. Within one beat, the spares of the repaired lanes lie in different banks, or in one row of one bank. The bank of
+   spare ``s`` is ``s[5:3]`` and its row is ``s[11:6]``.
+
+A map that breaks rule 3 still works, with conflict stalls (see below). A map that breaks rule 1 or 2 loses dose. A
+spare that is not good when its pending dose is drained sets the not-good flag. Two pending doses for one spare in one
+shot leave only the later write, and no flag is set, because the slice keeps no per-beam occupancy.
+
+Lateness
+~~~~~~~~
+
+A repaired beam in beat ``b`` with offset 0 whose spare lies in beat ``spare[11:3] <= b`` is late: its dose is dropped
+and the late flag is set in the trailer of the shot. A spare one beat or more ahead in the same shot, or any spare with
+offset 1, is never late. The derivation is in the plan.
+
+Dose processing
+---------------
+
+The active configuration is ``FS`` and the weights ``w[pass][tap]`` of the pass (0 primary, 1 redundant) and tap
+(0 right ``n+1``, 1 lower ``n+64``, 2 lower-right ``n+65``, 3 lower-left ``n+63``). Taps 0 to ``NEIGHBOR_TAPS-1``
+are used. For each beam ``n`` with dose ``d`` in the shot:
+
+- The excess is ``e = max(0, d - FS)``.
+- A spread to tap ``t`` is ``floor(e * w[pass][t] / 256)``. A spread whose target leaves the grid (column 63 to the
+  right, column 0 to the left, row 63 downwards) is dropped, and when it is nonzero the edge flag is set.
+- ``r(n)`` is the sum of the spreads that beam ``n`` receives from its neighbours in the same shot.
+- A good beam uses pass 0. Its direct dose is ``min(d, FS) + r(n)``.
+- A repaired beam uses pass 1 for its own spreads and is blanked (direct dose 0). It sends
+  ``min(d + r(n), FS)`` as pending dose to its spare in shot ``current + offset``, unless the request is late.
+- A dead beam, or one whose record failed parity, is blanked and spreads nothing. If ``d + r(n)`` is nonzero on a
+  dead beam the dead flag is set.
+
+A good beam then takes its pending dose ``p``, if any was written for it in this shot, and sends
+``q = min(15, floor((min(direct + p, FS) + 8) / 16))`` on 4 bits. A beam that is not good sends 0. Pending dose
+found on a beam that is not good is dropped, and when nonzero sets the not-good flag.
+
+Link
+----
+
+A shot is sent as a header word, one word per beat in beat order, and a trailer word. A shot that was cut short (see
+Framing) with an even number of beats gets a padding word before its trailer, so that every shot has an even number of
+words. Words are 32 bits, and group ``g`` carries bits ``8g+7:8g`` of each word on ``blk_dg[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - header
+     - 31:8, 7:0
+     - ``24'hA5C35A``, shot tag
+   * - beat
+     - ``4i+3:4i``
+     - 4-bit dose ``q`` of lane ``i``
+   * - padding
+     - 31:0
+     - zero; not a beat and not counted
+   * - trailer
+     - 31:27, 26:21, 20:13, 12:0
+     - ``5'b10110``, flags, shot tag, beam count
+
+The beam count is eight times the number of beat words of the shot (4,096 for a whole shot). The flags are, from bit
+21 upwards: late, not good, dead, edge, framing, parity.
+
+Each group's forwarded clock ``blk_clkg`` toggles at every core edge that sends a word, and the group's data change at
+that same edge. Both edges of ``blk_clkg`` therefore mark words, and the bit time is one core period (893 ps). No word
+is sent at a core edge where the clock does not toggle. Every shot has an even number of words, so the clocks are low
+between shots. After a core reset all four clocks and all data are low.
+
+A whole shot under the map rules takes 514 core cycles at the pins. A conflict stall adds one cycle without a word.
+
+Framing
+-------
+
+After a core reset the input takes and drops beats up to and including the next beat with ``rast_last``, and then
+counts the following beat as beat 0. A framing error is a ``rast_last`` on a beat other than 511, or a beat 511 without
+``rast_last``. The shot is then closed after that beat with its beam count and the framing flag, and the input drops
+beats up to and including the next ``rast_last`` before it starts again at beat 0. No pending dose of a cut shot, or
+pending dose written for it by the shot before, reaches a later shot: all pending dose is discarded once the cut shot's
+last beat has drained.
+
+Registers
+---------
+
+Every access is a 32-bit access to the word at ``haddr[15:2]``. ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are
+not used. Plain registers answer with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x0000
+     - ``CTRL``
+     - RW
+     - [0] enable
+     - 0
+   * - 0x0004
+     - ``FULL_SCALE``
+     - RW
+     - [7:0] FS
+     - 240
+   * - 0x0008
+     - ``WEIGHT_PRIMARY``
+     - RW
+     - [7:0] right, [15:8] lower, [23:16] lower-right, [31:24] lower-left
+     - 0x20204040
+   * - 0x000C
+     - ``WEIGHT_REDUNDANT``
+     - RW
+     - as ``WEIGHT_PRIMARY``
+     - 0x18183030
+   * - 0x0010
+     - ``STATUS``
+     - RO
+     - [0] core link open, [1] configuration update in flight, [2] map FIFO not empty
+     - 0
+   * - 0x0014
+     - ``IRQ_STATUS``
+     - RW1C
+     - [5:0] flag seen: late, not good, dead, edge, framing, parity
+     - 0
+   * - 0x0018
+     - ``IRQ_ENABLE``
+     - RW
+     - [5:0]
+     - 0
+   * - 0x0020 to 0x0034
+     - ``COUNT_LATE``, ``COUNT_NOT_GOOD``, ``COUNT_DEAD``, ``COUNT_EDGE``, ``COUNT_FRAMING``, ``COUNT_PARITY``
+     - RO
+     - [15:0] shots whose trailer carried the flag, saturating
+     - 0
+   * - 0x0038
+     - ``COUNT_SHOTS``
+     - RO
+     - [15:0] trailers sent, wrapping
+     - 0
+   * - 0x4000 to 0x7FFC
+     - ``MAP``
+     - WO
+     - record of beam ``n`` at ``0x4000 + 4n``
+     - none
+
+Unmapped addresses read as zero, and writes to them or to read-only registers are ignored, all with an OKAY response.
+A read of the map window returns zero.
+
+``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero. An ``IRQ_STATUS`` bit is set when a counter update
+from the core shows its counter larger than the previous update did. The counters live in the core domain, are cleared
+by a core reset and reach the registers a few ``hclk`` cycles after each trailer.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CTRL``, ``FULL_SCALE`` and the weights form one configuration set. A write to any of them sends the whole set to the
+core. The core takes the set it has received at the first beat of the next shot, so one shot never mixes two settings.
+``CTRL.enable`` is taken between shots: with enable low the input finishes the shot in progress and then holds
+``rast_ready`` low.
+
+Map load
+~~~~~~~~
+
+The map is written in rows of four records, beams ``4k`` to ``4k+3``, in that order. The write of the fourth record
+(``n[1:0] = 3``) writes the row with the last records written to positions 0, 1 and 2. A map write is taken with no
+wait state while the map FIFO (eight records) has room, and with wait states while it is full. A map write while the
+core link is not open ends with an ERROR response and is dropped.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Lookup macro port
+     - Map row write and record lookup in the same cycle
+     - The map write wins. The lookup reads in a later cycle and returns the row as written. Records already read
+       ahead (up to eight beats) keep the old value, so the map should be written with the core disabled
+   * - Bank write port
+     - Several lanes' requests for one bank in one cycle
+     - The round-robin winner's row is written with every request for that row, as one byte-masked write. Requests
+       for other rows of that bank hold and compete in the next cycle. The beat stalls for the number of distinct rows
+       asked of its busiest bank, less one
+   * - Bank byte
+     - Two lanes of one beat with the same spare
+     - The lower lane's dose is written
+   * - Bank row
+     - Write and drain of one row at one edge
+     - Cannot occur: such a request is late and dropped
+   * - Occupancy
+     - Pending dose on a beam that is not good
+     - Dropped, not-good flag when nonzero
+   * - Configuration
+     - Write during a shot
+     - Taken at the first beat of the next shot
+   * - AHB
+     - Access while the core is in reset
+     - Plain registers answer as usual and hold their values. A configuration write is sent when the core link opens.
+       A map write gets ERROR
+   * - AHB
+     - Address phase while ``brm_csr`` is still in its synchronized reset, after ``hresetn`` has risen
+     - Held with wait states and carried out when the reset ends
+   * - Core link
+     - AHB reset alone
+     - The registers return to their defaults. The map FIFO and the configuration transfer are closed at both ends and
+       reopened after both ends have acknowledged. Map writes not yet taken by the core are dropped. The core keeps its
+       configuration, and a transfer cut by the reset leaves it unchanged or complete
+   * - Core link
+     - Core reset alone
+     - The core returns to the default configuration. When the link reopens, the registers send the whole set again
+   * - Rasterizer port
+     - Core reset
+     - ``rast_ready`` is low during the reset and until the first edge after it

@@ -126,5 +126,5 @@ models of ``make model``.
      - A shot cut at beat 198 sends 201 words, so the forwarded clocks park high and every later shot starts on a
        falling edge.
      - serious
-     - A cut shot with an even number of beats gets a padding word before its trailer.
+     - A cut shot with an odd number of beats gets a padding word before its trailer.
      - ``test=framing``

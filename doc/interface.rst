@@ -172,8 +172,8 @@ A map must keep three rules. The reference model checks every map against them.
 
 1. A spare is a good beam.
 2. A spare serves at most one repaired beam.
-3. Within one beat, the spares of the repaired lanes lie in different banks, or in one row of one bank. The bank of
-   spare ``s`` is ``s[5:3]`` and its row is ``s[11:6]``.
+3. Within one beat, the spares of the repaired lanes lie in different banks, or in one row of one bank with one
+   offset. The bank of spare ``s`` is ``s[5:3]`` and its row is ``s[11:6]``.
 
 A map that breaks rule 3 still works, with conflict stalls (see below). A map that breaks rule 1 or 2 loses dose. A
 spare that is not good when its pending dose is drained sets the not-good flag. Two pending doses for one spare in one
@@ -211,7 +211,7 @@ Link
 ----
 
 A shot is sent as a header word, one word per beat in beat order, and a trailer word. A shot that was cut short (see
-Framing) with an even number of beats gets a padding word before its trailer, so that every shot has an even number of
+Framing) with an odd number of beats gets a padding word before its trailer, so that every shot has an even number of
 words. Words are 32 bits, and group ``g`` carries bits ``8g+7:8g`` of each word on ``blk_dg[7:0]``.
 
 .. list-table::
@@ -241,7 +241,9 @@ that same edge. Both edges of ``blk_clkg`` therefore mark words, and the bit tim
 is sent at a core edge where the clock does not toggle. Every shot has an even number of words, so the clocks are low
 between shots. After a core reset all four clocks and all data are low.
 
-A whole shot under the map rules takes 514 core cycles at the pins. A conflict stall adds one cycle without a word.
+A whole shot under the map rules takes 514 core cycles at the pins in sustained traffic. A conflict stall adds one
+cycle without a word. The first shot after a resynchronization (a core reset, a framing error or a pause with
+``CTRL.enable`` low) takes up to four cycles more while the lookup reads ahead again.
 
 Framing
 -------
@@ -388,4 +390,5 @@ Where requests meet
      - The core returns to the default configuration. When the link reopens, the registers send the whole set again
    * - Rasterizer port
      - Core reset
-     - ``rast_ready`` is low during the reset and until the first edge after it
+     - ``rast_ready`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls (the reset synchronizer
+       takes two) until the reset has ended. A beat taken at those first edges belongs to the abandoned shot

@@ -95,7 +95,7 @@ Input (``brm_rast_if``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The input counts beats from 0 to 511 and checks ``rast_last`` against the count. After a core reset and after a
-framing error it drops beats through the next ``rast_last``. A cut shot with an even number of beats gets a padding
+framing error it drops beats through the next ``rast_last``. A cut shot with an odd number of beats gets a padding
 slot ahead of its trailer. The trailer slot of a cut shot carries the framing flag. With ``CTRL.enable`` low the input
 finishes the shot in progress and then holds ``rast_ready`` low.
 

@@ -1,0 +1,44 @@
+# brm_slice: RTL to GDS on ASAP7 with OpenROAD-flow-scripts, and sign-off
+
+SHELL := /bin/bash
+TOP := brm_slice
+CONFIG := signoff/$(TOP).toml
+BUILD := build
+
+.PHONY: all bench mutants coverage model taps lint check early check-floorplan signoff clean
+
+all: place
+
+# FUNCTION
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+model:
+	bash scripts/model.sh
+
+taps:
+	bash scripts/bench_taps.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Irtl $(wildcard rtl/*.sv) model/fakeram_256x128.sv model/fakeregfile_128x64.sv --top-module $(TOP)
+
+include flow/flow.mk
+
+# LAYOUT CHECKS
+early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	openroad -no_init -exit scripts/check_floorplan.tcl $(PLACED_ODB)
+
+check:
+	bash scripts/check.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -11,8 +11,9 @@ Pipeline
 --------
 
 All datapath units run on ``core_clk``. Stage numbers count core cycles after the rasterizer beat is captured into the
-input register (stage 0). Without a conflict stall the latency from capture to the pins is 11 cycles, against the
-limit of 22.
+input register (stage 0). Without a conflict stall a beat appears at the pins 11 cycles after it is captured, against
+the limit of 22. Beats 0 and 1 of a shot take 13, because they wait in the input skid buffer while the trailer and
+header slots pass, and the first shot after a resynchronization takes up to 16 while the lookup reads ahead again.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +44,14 @@ limit of 22.
      - Bank write registers drive the write port. The slot register drives the drain read of the beat's row
    * - 8
      - ``brm_out``
-     - Direct plus pending dose, clamp to FS, round to 4 bits, header, padding and trailer words
+     - Stage-7 slot registered beside the banks. The drain data of the beat's row and its occupancy bit arrive
    * - 9
      - ``brm_out``
-     - Transport register toward the east edge
+     - Pending dose selected by the occupancy bit and the beam state, direct plus pending dose, clamp to FS, round to 4
+       bits. Header, padding and trailer words
    * - 10
      - ``brm_link``
-     - Launch flops at the east pins, whose outputs change at the edge that ends stage 10
+     - Launch flops at the east pins, loaded at the edge that ends stage 10
 
 Slots
 ~~~~~
@@ -96,8 +98,20 @@ Input (``brm_rast_if``)
 
 The input counts beats from 0 to 511 and checks ``rast_last`` against the count. After a core reset and after a
 framing error it drops beats through the next ``rast_last``. A cut shot with an odd number of beats gets a padding
-slot ahead of its trailer. The trailer slot of a cut shot carries the framing flag. With ``CTRL.enable`` low the input
-finishes the shot in progress and then holds ``rast_ready`` low.
+slot ahead of its trailer. The trailer slot of a cut shot carries the framing flag. Slots other than beats carry a
+dose of zero. The header carries beat 0, and the padding and trailer slots the shot's last beat number.
+
+With ``CTRL.enable`` low the input takes beats up to beat 511 of the shot in progress and then holds ``rast_ready``
+low. If enable falls just as beat 0 is taken, that whole shot is taken.
+
+A beat enters stage 1 only when its record is in the lookup FIFO or enters it at that edge. The lookup reports each
+record that enters its FIFO (``lookup_fill``), and the input counts the records that no beat has claimed yet. After
+every drop, and after every pause with enable low, the input restarts the lookup at beat 0 (``lookup_restart``) once
+the previous trailer is in stage 1, so a map written with the core disabled is read fresh. The first shot after a
+restart therefore has about five empty cycles ahead of beat 0.
+
+``rast_ready`` is a flop, so a beat taken at the first edge at which the synchronized reset is low belongs to the
+abandoned shot and is lost with it.
 
 Defect lookup (``brm_lookup``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,17 +119,28 @@ Defect lookup (``brm_lookup``)
 Four ``fakeram_256x128`` macros hold the 4,096 records. Beat ``b`` uses macro pair ``b[8]``, row ``b[7:0]``. The even
 macro of the pair holds lanes 0 to 3, the odd one lanes 4 to 7, with lane ``i`` at bits ``32(i mod 4)+31:32(i mod 4)``
 of the row. The lookup reads records in beat order ahead of the doses into a FIFO of eight beats, runs ahead across
-the shot boundary, and is flushed and restarted at beat 0 whenever the input resynchronizes. A map row write from the
-map FIFO wins the macro port over a lookup read in the same cycle.
+the shot boundary, and is flushed and restarted at beat 0 whenever the input resynchronizes. Reads in flight count
+against the eight places. A map row write from the map FIFO wins the macro port, and blocks every lookup read in its
+cycle (``map_ready`` is always high). The macro inputs come from registers, and the read data is registered before
+use, because the macro's clock-to-output is 218 ps.
 
 Solver (``brm_solver``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Eight lanes, with ``NEIGHBOR_TAPS`` (2 to 4, planned 3) taps each. Spreading is feed-forward: the excess is taken
 from the rasterizer dose only, never from dose a beam receives, so each lane depends only on its own input and on
-registered results of its neighbours. The right tap of lane 7 is carried to lane 0 of the next beat. The lower taps
-target the next grid row, seven to nine beats later, and are held in a line buffer of flip-flops that is cleared at
-beat 0 of every shot. The solver takes the configuration set from ``brm_csr`` when beat 0 of a shot enters stage 2.
+registered results of its neighbours.
+
+Lane 7's right and lower-right spreads are carried to lane 0 of the next beat in two byte registers. The lower taps
+target the next grid row, seven to nine beats later. Each lane keeps an eight-deep shift register of the sums for
+the next row (8, 9 or 10 bits wide at 2, 3 or 4 taps), which shifts only when a beat leaves stage 4. Lane 0's
+lower-left spread is added into lane 7 of the previous beat's entry as it shifts. Reads for grid row 0 are masked,
+which clears the line buffer at beat 0 of every shot and after a cut shot. Stage 4 reads the line buffer and
+precomputes the partial sum and its headroom below FS, so stage 5 does only the same-beat add.
+
+The solver takes the configuration set from ``brm_csr`` when beat 0 of a shot enters stage 2, and every slot from
+there on carries the FS of its shot. Each lane has a clock gate on its stage registers (enabled by ``front_run`` or
+reset) and one on its line buffer, and the configuration latch has its own.
 
 Every repaired lane makes one crossbar request, whatever its dose, so the grant pattern depends on the map alone. A
 request carries bank ``spare[5:3]``, row ``{parity of the target shot, spare[11:6]}``, byte ``spare[2:0]``, the
@@ -130,6 +155,13 @@ lane at or after the bank's pointer, and the pointer moves past the winner after
 granted together with every other request for that row, as one byte-masked write. Where two granted lanes name the
 same byte, the lower lane's dose is written. A lane that loses holds its request register on the next edge. This
 grant-to-hold path is one cycle and stays inside the crossbar.
+
+To keep the grant path short, the late check, the bank of each request and a match bit for every pair of lanes
+(same row, or same bank and another row) are computed as the slot enters the request registers. A slot stays while
+two of its remaining requests clash in one bank, which needs only those registered bits. ``front_run`` is high
+exactly when the skid register is empty. While the skid register holds a slot, stage 5 does not move, even at an edge
+where the request registers take that slot. The round-robin order decides only which row of a bank is written first.
+Since a beat holds until all its rows are written, the order is not visible at the ports.
 
 Reorder banks (``brm_bank``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,6 +196,20 @@ The AHB-Lite slave on ``hclk`` holds the registers. Three crossings join it to t
 - the counters, back to ``hclk`` by a second handshake.
 
 A link session guards all three (see Resets).
+
+- The address-phase registers have no reset and load only when ``ahb_hready`` is high. Outside the case of a transfer
+  that arrives while ``brm_csr`` is still in its synchronized reset, ``ahb_hreadyout`` is high during reset, and a
+  transfer stalled when the reset comes is dropped.
+- The configuration set is sent when a register of it is written and the handshake is idle. Only a session that was
+  ended from the core side (a core reset) sends the set again. ``STATUS[1]`` reads 1 from a core reset until the set
+  has been sent.
+- The core takes the FIFO head into a register before it assembles a row. A row takes about five core cycles, far
+  less than four AHB writes.
+- A counter snapshot is sent after each trailer and whenever a session opens. The core marks which counters
+  increased since the previous snapshot and sends those bits with it, so the first snapshot after a core reset sets no
+  interrupt bit. A counter update wins over a write-one-to-clear of the same ``IRQ_STATUS`` bit at one edge.
+- Map writes in the two or three ``hclk`` cycles before the AHB side sees a core reset get OKAY and are lost with the
+  closing session. Software reloads the map after a core reset anyway, since the map RAM is not cleared.
 
 Unit interfaces
 ---------------
@@ -243,6 +289,85 @@ land at or after its drain, so the safe distance is one beat. A request with off
 only after every beat of the current shot has left the crossbar, so it is never late. A spare one grid row down is
 eight beats ahead and is never late.
 
+Model checking
+--------------
+
+We model-checked the reorder bank protocol with Murphi (rumur) before the crossbar and bank RTL was written.
+``make model`` runs both models outside CI, each within five minutes.
+
+- The message model has three lanes and two banks of two rows of two bytes. Lanes send requests, and each arbitration
+  grants the round-robin winner's row as one masked write and tells every other requester to hold. A held lane sends
+  the same request again. A message that a lane or bank does not expect is an error. The model checks that each
+  granted dose lands in exactly the row and byte asked for, that the lower lane wins a byte named twice, that an
+  asking lane always has exactly one copy of its request in flight, that a request is held at most twice, and that
+  every asking lane is granted in the end.
+- The pipeline model runs cycle by cycle with two lanes, two banks, two grid rows per parity and shots of four beats.
+  It holds stage 5, the skid register, ``front_run``, the request registers with the late check, the stage-7 write
+  and slot registers, the occupancy bits and the banks, with header, padding and trailer slots, cut shots,
+  ``clear_all`` and core reset. It checks that every dose that is not late is drained exactly once, in its own shot
+  and beam, and that no stale or zero-filled byte is read as a dose; that slots reach stage 7 in order; that the
+  occupancy bits and bank contents equal the pending doses, except between a cut shot's last drain and its
+  ``clear_all``; that the skid register never overruns; and that a beat stays in the request registers for exactly as
+  many cycles as its busiest bank has distinct rows. Both boundary cases of the review are reached: the last beat's
+  offset-1 dose to beat 0, and beam 1's offset-1 dose to the last beam.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - message
+     - 265,161
+     - 5.3 M
+     - 65 s
+   * - pipeline
+     - 1,769,904
+     - 20.8 M
+     - 115 s
+
+The figures are from one run of ``make model`` on the development machine with four threads.
+
+What the models leave out:
+
+- The pipeline model allows at most two pending doses at once. A bound of three ran past five minutes.
+- Requests are free for every beat, without the map rules, and doses are reduced to tags of their target shot.
+- Stages 0 to 4 are one stage-5 register with bubbles at any edge.
+- The lookup, solver, trailer flags and link are not modelled.
+- With two lanes a beat stalls at most one cycle, so a ``front_run`` that fell one cycle late would not be seen.
+- The message model is asynchronous and has no late rule and no occupancy.
+
+The models fixed three rules. ``clear_all`` comes from the trailer slot of a cut shot and is sampled at the next
+edge, because from the cut shot's last beat it would meet that beat's own write at one edge. ``front_run`` is high
+exactly when the skid register is empty. A write never meets a drain of its row, or a ``clear_all``, at one edge, so
+the bank needs no priority between them. The shot count goes on after a cut shot, so the next shot takes the other
+parity, and restarts at 0 after a core reset.
+
+Each counterexample found with a deliberately broken model gives a directed case for the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - Case
+   * - late rule allows distance 0
+     - beam 1 with spare beam 0 and offset 0: late flag, no dose on beam 0
+   * - no ``clear_all`` after a cut shot
+     - a shot cut at beat 2 whose lanes 0 and 1 have offset-1 spares in beams 0 and 1: the next shot gets nothing
+   * - ``clear_all`` from the last beat
+     - a shot cut at beat 0 with beam 1's spare in beam 8: beam 8 gets nothing later
+   * - drain leaves the occupancy bit set
+     - beam 1 with spare beam 8: the row is not read again two shots later
+   * - skid register not emptied
+     - a cut shot whose padding slot waits in the skid behind a stalled beat: every slot exactly once
+   * - round-robin search does not wrap
+     - a lane below the pointer asks alone and is granted at once
+   * - core reset keeps the occupancy bits
+     - a core reset between a write and its drain: the next whole shot gets nothing
+   * - a byte named twice takes the higher lane
+     - lanes 0 and 2 with one spare: lane 0's dose is written
+
 Resets
 ------
 
@@ -276,13 +401,17 @@ The map FIFO and both handshakes run only while a session between the two domain
 
 - The AHB side starts closed, with its FIFO write pointer at 0 and ``session_req`` low. It stays closed for at least
   two ``hclk`` cycles and until it sees ``session_ack`` low, then raises ``session_req``, and opens when it sees
-  ``session_ack`` high. While open, seeing ``session_ack`` low closes it again.
+  ``session_ack`` high. While open, seeing ``session_ack`` low closes it again. A request that gets no answer within
+  15 ``hclk`` cycles is withdrawn, and the AHB side closes and starts again. Without this, a core reset that outlasts
+  the AHB side's close leaves the core waiting for ``session_req`` low while the AHB side waits for
+  ``session_ack`` high.
 - The core side starts closed, with its read pointer at 0 and ``session_ack`` low. It arms once it sees
   ``session_req`` low, raises ``session_ack`` when it then sees ``session_req`` high, and closes when it sees
   ``session_req`` low.
 
 Either reset therefore closes both ends before either reopens, and no pointer of an old session meets a pointer of a
-new one. The two-cycle low time of ``session_req`` assumes that ``core_clk`` is at least twice as fast as ``hclk``.
+new one. The FIFO pointers have no reset. Each end clears its own pointer while it sees the other end closed, and the
+AHB side raises ``session_req`` two cycles after clearing its pointer. The two-cycle low time of ``session_req`` assumes that ``core_clk`` is at least twice as fast as ``hclk``.
 When a session opens after a core reset, the AHB side sends the whole configuration set again. The configuration
 transfer register has no reset and changes only while its handshake is idle, so a transfer cut by an AHB reset gives
 the core either the complete set or nothing.

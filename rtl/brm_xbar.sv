@@ -134,14 +134,16 @@ module brm_xbar (
   end
 
   always_comb begin
-    in_shadowed = '0;
+    logic [7:0] shadowed;
+    shadowed = '0;
     for (int high = 1; high < 8; high++) begin
       for (int low = 0; low < 7; low++) begin
         if (low < high) begin
-          in_shadowed[high] = in_shadowed[high] || in_duplicate[pair_index(low, high)];
+          shadowed[high] = shadowed[high] || in_duplicate[pair_index(low, high)];
         end
       end
     end
+    in_shadowed = shadowed;
   end
 
   // CONFLICT DETECTION
@@ -152,14 +154,16 @@ module brm_xbar (
   logic free;
 
   always_comb begin
-    conflict = 1'b0;
+    logic any;
+    any = 1'b0;
     for (int high = 1; high < 8; high++) begin
       for (int low = 0; low < 7; low++) begin
         if (low < high) begin
-          conflict = conflict || (lane_active[low] && lane_active[high] && pair_clash[pair_index(low, high)]);
+          any = any || (lane_active[low] && lane_active[high] && pair_clash[pair_index(low, high)]);
         end
       end
     end
+    conflict = any;
   end
 
   assign free = !conflict;
@@ -231,10 +235,12 @@ module brm_xbar (
 
     // Write register inputs
     always_comb begin
-      row_next[bank] = '0;
+      logic [6:0] row;
+      row = '0;
       for (int lane = 0; lane < 8; lane++) begin
-        row_next[bank] = row_next[bank] | ({7{winner[lane]}} & lane_row[lane]);
+        row = row | ({7{winner[lane]}} & lane_row[lane]);
       end
+      row_next[bank] = row;
     end
 
     always_comb begin
@@ -246,22 +252,27 @@ module brm_xbar (
     end
 
     always_comb begin
-      data_next[bank] = '0;
+      logic [7:0]  mask;
+      logic [63:0] data;
+      data = '0;
       for (int column = 0; column < 8; column++) begin
-        mask_next[bank][column] = |writes_byte[column];
+        mask[column] = |writes_byte[column];
         for (int lane = 0; lane < 8; lane++) begin
-          data_next[bank][8*column +: 8] = data_next[bank][8*column +: 8]
-                                           | ({8{writes_byte[column][lane] && !lane_shadowed[lane]}} & lane_dose[lane]);
+          data[8*column +: 8] = data[8*column +: 8] | ({8{writes_byte[column][lane] && !lane_shadowed[lane]}} & lane_dose[lane]);
         end
       end
+      mask_next[bank] = mask;
+      data_next[bank] = data;
     end
   end
 
   always_comb begin
-    lane_granted = '0;
+    logic [7:0] any;
+    any = '0;
     for (int bank = 0; bank < 8; bank++) begin
-      lane_granted = lane_granted | granted[bank];
+      any = any | granted[bank];
     end
+    lane_granted = any;
   end
 
   // SKID AND FRONT CONTROL

@@ -5,7 +5,7 @@ TOP := brm_slice
 CONFIG := signoff/$(TOP).toml
 BUILD := build
 
-.PHONY: all bench mutants coverage model taps lint check early check-floorplan signoff clean
+.PHONY: all bench mutants coverage model taps reset-x check early check-floorplan signoff clean
 
 all: place
 
@@ -14,7 +14,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j 8
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
@@ -25,8 +25,8 @@ model:
 taps:
 	bash scripts/bench_taps.sh
 
-lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Irtl $(wildcard rtl/*.sv) model/fakeram_256x128.sv model/fakeregfile_128x64.sv --top-module $(TOP)
+reset-x:
+	bash scripts/reset_x.sh
 
 include flow/flow.mk
 
@@ -35,7 +35,7 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: place
-	openroad -no_init -exit scripts/check_floorplan.tcl $(PLACED_ODB)
+	ODB_FILE=$(PLACED_ODB) openroad -no_init -exit scripts/check_floorplan.tcl
 
 check:
 	bash scripts/check.sh

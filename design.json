@@ -65,6 +65,7 @@
       "+test=framing",
       "+test=core_reset",
       "+test=ahb_reset",
+      "+test=stress",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -22,13 +22,14 @@ foreach group {0 1 2 3} {
 set_clock_uncertainty 1 [get_clocks fclk*]
 
 # TEST CONTROLS
-# Functional mode holds scan and test low. The flow leaves them free, with FREE_SCAN_CONTROLS set, so that shift
-# paths and the reset bypass get hold repair.
+# Functional mode holds scan and test low. The flow leaves scan_en free, with FREE_SCAN_CONTROLS set, so that the
+# shift paths into SI get hold repair. test_mode stays held: it only selects the reset bypass and opens the clock
+# gates, and the reset paths have no hold check in either mode.
 set free_scan [expr {[info exists ::env(FREE_SCAN_CONTROLS)] && $::env(FREE_SCAN_CONTROLS)}]
 if {!$free_scan} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
@@ -123,11 +124,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$reference -min 0 [get_ports scan_out\[$chain\]]
 }
 
-# With the controls left free, the flow times them against both clocks.
+# With scan_en left free, the flow times it from core_clk. Its paths to the hclk registers then fall under the
+# crossing bound above, which they meet with the same half period.
 if {$free_scan} {
-  set controls [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_reference -max 446 $controls
-  set_input_delay {*}$core_reference -min 0 $controls
-  set_input_delay {*}$ahb_reference -max 2000 -add_delay $controls
-  set_input_delay {*}$ahb_reference -min 0 -add_delay $controls
+  set_input_delay {*}$core_reference -max 446 [get_ports scan_en]
+  set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 }

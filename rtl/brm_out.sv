@@ -126,11 +126,13 @@ module brm_out (
       sum_kind <= slot_kind;
       sum_tag <= slot_tag;
       sum_flags <= slot_flags;
-      sum_direct <= slot_direct;
       sum_good <= slot_good;
       sum_fs_level <= slot_fs_level;
       sum_pending <= pending;
       sum_hit <= hit;
+      for (int lane = 0; lane < 8; lane++) begin
+        sum_direct[lane] <= slot_direct[lane];
+      end
     end
   end
 

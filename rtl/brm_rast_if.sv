@@ -40,7 +40,6 @@ module brm_rast_if (
     logic [8:0]  beat;
     logic        closes;   // last beat of its shot
     logic        cut;      // the shot ends with a framing error
-    logic        restart;  // the lookup restarts before this beat
   } entry_t;
 
   // INPUT REGISTERS
@@ -70,7 +69,6 @@ module brm_rast_if (
   // SHOT FRAMING
   logic       dropping;      // dropping beats through the next rast_last
   logic [8:0] count;         // number of the next kept beat
-  logic       resync;        // the next kept beat starts after a resynchronization
   logic       in_beat;
   logic       keep;
   logic       at_last_beat;
@@ -87,7 +85,6 @@ module brm_rast_if (
   assign in_entry.beat = count;
   assign in_entry.closes = in_last || at_last_beat;
   assign in_entry.cut = in_last != at_last_beat;
-  assign in_entry.restart = resync;
 
   always_comb begin
     dropping_next = dropping;
@@ -103,21 +100,13 @@ module brm_rast_if (
     end
   end
 
-  // The lookup is flushed after every drop and after every pause with the input disabled, so that a map
-  // written meanwhile is read again from beat 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropping <= 1'b1;
       count <= '0;
-      resync <= 1'b1;
     end else begin
       dropping <= dropping_next;
       count <= count_next;
-      if ((in_beat && dropping && in_last) || (!cfg_enable && !dropping_next && count_next == '0)) begin
-        resync <= 1'b1;
-      end else if (keep) begin
-        resync <= 1'b0;
-      end
     end
   end
 
@@ -138,9 +127,7 @@ module brm_rast_if (
   logic [8:0] closing_beat;
   logic [7:0] shot_tag;
   logic       parity;
-  logic       restarted;      // the head beat's restart has been sent
   logic [3:0] credit;         // records in the lookup FIFO not yet claimed by a beat
-  logic       need_restart;
   logic       record_ready;
   logic       send_header;
   logic       send_padding;
@@ -148,8 +135,7 @@ module brm_rast_if (
   logic       send_beat;
   logic       send;
 
-  assign need_restart = head_valid && head.restart && !restarted;
-  assign record_ready = (credit != 4'd0 || lookup_fill) && !need_restart && !lookup_restart;
+  assign record_ready = credit != 4'd0 || lookup_fill;
 
   always_comb begin
     send_header = 1'b0;
@@ -199,6 +185,43 @@ module brm_rast_if (
     end
   end
 
+  // LOOKUP RESTART
+  // The lookup is flushed after every cut shot and after every pause with the input disabled, so that a map
+  // written meanwhile is read again from beat 0. The restart waits until the old shot's last record has left
+  // the FIFO, and rast_ready stays low from the cut or pause until the record of beat 0 has arrived. Beat 0
+  // then waits only for its header slot, and the beats dropped after a cut shot cover the read ahead.
+  logic restart_due;         // a restart is owed before the next kept beat
+  logic restart_wait;        // restart sent, record of beat 0 not yet in the FIFO
+  logic cut_seen;
+  logic pause_seen;
+  logic restart_fire;
+  logic restart_hold;
+
+  assign cut_seen = keep && in_entry.closes && in_entry.cut;
+  assign pause_seen = !cfg_enable && !rast_ready && count_next == '0;
+  assign restart_fire = restart_due && cfg_enable && !head_valid && (!closing || send);
+  assign restart_hold = cut_seen || pause_seen || restart_due || lookup_restart || (restart_wait && !lookup_fill);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_due <= 1'b1;
+      restart_wait <= 1'b0;
+      lookup_restart <= 1'b0;
+    end else begin
+      if (cut_seen || pause_seen) begin
+        restart_due <= 1'b1;
+      end else if (restart_fire) begin
+        restart_due <= 1'b0;
+      end
+      if (lookup_restart) begin
+        restart_wait <= 1'b1;
+      end else if (lookup_fill) begin
+        restart_wait <= 1'b0;
+      end
+      lookup_restart <= restart_fire;
+    end
+  end
+
   // READY
   // A beat taken now waits in the input register and one more may be taken at the next edge, so both must
   // fit into the skid if stage 1 stops.
@@ -208,7 +231,8 @@ module brm_rast_if (
 
   assign shot_open = !dropping_next && count_next != '0;
   assign shot_ends = rast_ready && count_next == LAST_BEAT;
-  assign ready_next = (skid_count_next + 2'(rast_ready) <= 2'd1) && (cfg_enable || (shot_open && !shot_ends));
+  assign ready_next = (skid_count_next + 2'(rast_ready) <= 2'd1) && (cfg_enable || (shot_open && !shot_ends))
+                      && !restart_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,8 +249,6 @@ module brm_rast_if (
       closing <= 1'b0;
       padding_due <= 1'b0;
       parity <= 1'b0;
-      restarted <= 1'b0;
-      lookup_restart <= 1'b0;
       credit <= '0;
     end else begin
       if (send_header) begin
@@ -243,12 +265,6 @@ module brm_rast_if (
       if (send_trailer) begin
         closing <= 1'b0;
         parity <= !parity;
-      end
-      lookup_restart <= need_restart && !closing;
-      if (need_restart && !closing) begin
-        restarted <= 1'b1;
-      end else if (send_beat) begin
-        restarted <= 1'b0;
       end
       if (lookup_restart) begin
         credit <= '0;

@@ -1,6 +1,6 @@
 // Fault-aware beam remapper slice with its source-synchronous blanker link.
 module brm_slice #(
-  parameter int NEIGHBOR_TAPS = 3
+  parameter int NEIGHBOR_TAPS = 2
 ) (
   // CORE CLOCK AND RESET
   input  logic        core_clk,

@@ -1,6 +1,6 @@
 // Eight-lane shifted-grid solver, pipeline stages 2 to 5.
 module brm_solver #(
-  parameter int NEIGHBOR_TAPS = 3
+  parameter int NEIGHBOR_TAPS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

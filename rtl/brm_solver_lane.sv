@@ -1,6 +1,6 @@
 // One solver lane, stages 2 to 5, with its column of the line buffer.
 module brm_solver_lane #(
-  parameter int NEIGHBOR_TAPS = 3,
+  parameter int NEIGHBOR_TAPS = 2,
   parameter bit FIRST_LANE = 1'b0,
   parameter bit LAST_LANE = 1'b0
 ) (

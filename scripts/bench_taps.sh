@@ -2,19 +2,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-runs=(
-  "+test=workload"
-  "+test=bunched"
-  "+test=conflict"
-  "+test=boundary"
-  "+test=dead_spare"
-  "+test=config"
-  "+test=framing"
-  "+test=core_reset"
-  "+test=ahb_reset"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-)
+# The runs of the sign-off bench, as design.json lists them
+mapfile -t runs < <(python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")')
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "bench_taps: no runs found in design.json"
+  exit 1
+fi
 period_ns=0.892857
 failed=0
 
@@ -28,7 +21,8 @@ module ICGx1_ASAP7_75t_L (input logic ENA, input logic SE, input logic CLK, outp
 endmodule
 MODEL
 
-for taps in 2 4; do
+# The planned value is 2 (doc/plan.rst); the bench runs it, and this script the other two.
+for taps in 3 4; do
   folder=build/taps/taps$taps
   rm -rf "$folder"
   mkdir -p "$folder"
@@ -64,4 +58,4 @@ if [ "$failed" -ne 0 ]; then
   echo "bench_taps: $failed failures"
   exit 1
 fi
-echo "bench_taps: every run passed at NEIGHBOR_TAPS 2 and 4"
+echo "bench_taps: every run passed at NEIGHBOR_TAPS 3 and 4"

@@ -95,6 +95,10 @@ set_false_path -hold -from $resets
 # The first stage of every brm_sync takes a signal from the other clock. Each is bounded to one period of the
 # faster clock, so that the bits of a Gray-coded pointer are sampled at most one change apart.
 set sync_inputs [get_pins -of_objects [get_cells -hierarchical *_sync.meta*] -filter "direction == input && name == D"]
+# An empty match would widen the bounds below to every path of the clock.
+if {[llength $sync_inputs] == 0} {
+  error "no synchronizer first stage found"
+}
 set_max_delay 890 -ignore_clock_latency -from [get_clocks hclk] -to $sync_inputs
 set_false_path -hold -from [get_clocks hclk] -to $sync_inputs
 set_max_delay 890 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_inputs

@@ -77,6 +77,10 @@ set_false_path -hold -from $resets
 # Functional crossings stay in the netlist but capture nothing while shifting. They keep the functional bound,
 # so that no result depends on the two trees' relative latency.
 set sync_inputs [get_pins -of_objects [get_cells -hierarchical *_sync.meta*] -filter "direction == input && name == D"]
+# An empty match would widen the bounds below to every path of the clock.
+if {[llength $sync_inputs] == 0} {
+  error "no synchronizer first stage found"
+}
 set_max_delay 890 -ignore_clock_latency -from [get_clocks hclk] -to $sync_inputs
 set_false_path -hold -from [get_clocks hclk] -to $sync_inputs
 set_max_delay 890 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_inputs

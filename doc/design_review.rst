@@ -3,7 +3,7 @@ Design review
 
 The first architecture was read against the requirements in three independent passes, one for ordinary operation,
 one for limits, errors and mode changes, and one for the budgets. A second reading of the plan later added six cases
-(13 to 18). Each finding below gives the failing case, its severity, the fix now in the plan, and the run that covers
+(13 to 18), and the testbench found one more (19). Each finding below gives the failing case, its severity, the fix now in the plan, and the run that covers
 it. Bench runs are named by their plusargs (``test=...``) in the self-checking testbench; model runs are the Murphi
 models of ``make model``.
 
@@ -128,3 +128,10 @@ models of ``make model``.
      - serious
      - A cut shot with an odd number of beats gets a padding word before its trailer.
      - ``test=framing``
+   * - 19
+     - One-beat cut shots back to back, with beat 0 offered right after the dropped ``rast_last`` beat: beat 0 waited
+       in the input skid buffer for the lookup restart and reached the pins after 23 cycles, against 22.
+     - serious
+     - The lookup restarts as soon as a shot is cut, and ``rast_ready`` stays low until the record of beat 0 is in the
+       lookup FIFO.
+     - ``test=framing`` (back-to-back one-beat cut shots)

@@ -242,8 +242,9 @@ is sent at a core edge where the clock does not toggle. Every shot has an even n
 between shots. After a core reset all four clocks and all data are low.
 
 A whole shot under the map rules takes 514 core cycles at the pins in sustained traffic. A conflict stall adds one
-cycle without a word. The first shot after a resynchronization (a core reset, a framing error or a pause with
-``CTRL.enable`` low) takes up to four cycles more while the lookup reads ahead again.
+cycle without a word. After a shot cut by a framing error, after a core reset and when enable rises after a pause,
+``rast_ready`` stays low for about seven cycles while the defect lookup restarts, so the first shot after a
+resynchronization takes a few cycles more.
 
 Framing
 -------

@@ -13,7 +13,8 @@ Pipeline
 All datapath units run on ``core_clk``. Stage numbers count core cycles after the rasterizer beat is captured into the
 input register (stage 0). Without a conflict stall a beat appears at the pins 11 cycles after it is captured, against
 the limit of 22. Beats 0 and 1 of a shot take 13, because they wait in the input skid buffer while the trailer and
-header slots pass, and the first shot after a resynchronization takes up to 16 while the lookup reads ahead again.
+header slots pass. After a resynchronization they take 12, because the input holds ``rast_ready`` low until the
+lookup has the record of beat 0, so only the header slot is left to pass.
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +106,13 @@ With ``CTRL.enable`` low the input takes beats up to beat 511 of the shot in pro
 low. If enable falls just as beat 0 is taken, that whole shot is taken.
 
 A beat enters stage 1 only when its record is in the lookup FIFO or enters it at that edge. The lookup reports each
-record that enters its FIFO (``lookup_fill``), and the input counts the records that no beat has claimed yet. After
-every drop, and after every pause with enable low, the input restarts the lookup at beat 0 (``lookup_restart``) once
-the previous trailer is in stage 1, so a map written with the core disabled is read fresh. The first shot after a
-restart therefore has about five empty cycles ahead of beat 0.
+record that enters its FIFO (``lookup_fill``), and the input counts the records that no beat has claimed yet.
+
+After a core reset, after every cut shot and after every pause with enable low, the input restarts the lookup at
+beat 0 (``lookup_restart``). It does so once enable is high and the last beat of the old shot has left stage 1, so a
+map written with the core disabled is read fresh. From the cut or the pause until the record of beat 0 has entered
+the lookup FIFO, about seven cycles, ``rast_ready`` is held low. The beats dropped after a cut shot are taken while
+the lookup reads ahead, so beat 0 waits only for its header slot.
 
 ``rast_ready`` is a flop, so a beat taken at the first edge at which the synchronized reset is low belongs to the
 abandoned shot and is lost with it.

@@ -1,0 +1,69 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS  := $(PROJECT_ROOT)/flow
+
+export DESIGN_NAME = brm_slice
+export PLATFORM    = asap7
+
+# SYNTHESIS
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/func.sdc
+export SYNTH_HDL_FRONTEND  = slang
+
+# Synthesis maps at the slow corner. The first flavour gives the flops and
+# clock buffers.
+export CORNER       = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The stock FAx1/HAxp5 adder map gives slow multipliers, so adders are left
+# to ABC.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# MACROS
+# The macro models stay out of synthesis, which sees the Liberty views as
+# black boxes.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# The macros have one view, which serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CONSTRAINTS
+# scan_en and test_mode stay free in the flow, so that shift paths and the
+# reset bypass get hold repair.
+export FREE_SCAN_CONTROLS = 1
+
+# FLOORPLAN
+# floorplan.tcl swaps in the scan flops and derives the outline from that
+# netlist. Once the outline is frozen, FLOORPLAN_ROWS holds its row count.
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ROWS       ?=
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO      = 1.08 1.08
+export MACRO_ROWS_HALO_X     = 1.08
+export MACRO_ROWS_HALO_Y     = 1.08
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# The stock rules do not list these hooks among the inputs of their steps.
+FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/scan_replace.tcl
+$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

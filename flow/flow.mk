@@ -1,0 +1,40 @@
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(abspath $(FLOW_DIR)/../build/flow)
+FLOW_VARIANT ?= base
+NUM_CORES    ?= 4
+
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/brm_slice/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/brm_slice/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/brm_slice/$(FLOW_VARIANT)
+SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
+PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
+
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so
+# the whole list goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth cell-count floorplan place
+
+synth:
+	$(ORFS) synth
+
+cell-count: synth
+	@awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; area += $$2; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+		$$3 ~ /^fake/ { macros += $$1 } /Chip area/ { chip = $$NF } \
+		END { printf "cells %d\ncell_area_um2 %.1f\nmacros %d\nmacro_area_um2 %.1f\nslvt_pct %.1f\n", \
+			cells, area, macros, chip - area, 100 * slvt / cells }' $(FLOW_REPORTS)/synth_stat.txt
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place

@@ -80,7 +80,8 @@ foreach group {0 1 2 3} {
 }
 
 # A word and its clock edge leave on the same core edge, so both checks compare them on that edge. The shift
-# counts in core periods (-start), because the forwarded clock's own period would pair the wrong edges.
+# counts in core periods (-start), because the forwarded clock's own period would pair the wrong edges. The
+# testbench's link receiver asserts that data change only at an edge of their group's clock.
 set_multicycle_path 0 -setup -start -to [get_ports blk_d*]
 set_multicycle_path -1 -hold -start -to [get_ports blk_d*]
 
@@ -128,9 +129,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$reference -min 0 [get_ports scan_out\[$chain\]]
 }
 
-# With scan_en left free, the flow times it from core_clk. Its paths to the hclk registers then fall under the
-# crossing bound above, which they meet with the same half period.
+# With scan_en left free, the flow times it from core_clk. It changes only between shift and capture, with the
+# shift clock at 100 MHz, so it gets the whole core period for its buffer tree to every SE pin. Its paths to the
+# hclk registers fall under the crossing bound above.
 if {$free_scan} {
-  set_input_delay {*}$core_reference -max 446 [get_ports scan_en]
+  set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
   set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
 }

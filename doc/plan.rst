@@ -325,11 +325,11 @@ We model-checked the reorder bank protocol with Murphi (rumur) before the crossb
    * - message
      - 265,161
      - 5.3 M
-     - 65 s
+     - 63 s
    * - pipeline
-     - 1,769,904
+     - 1,773,360
      - 20.8 M
-     - 115 s
+     - 110 s
 
 The figures are from one run of ``make model`` on the development machine with four threads.
 
@@ -348,29 +348,41 @@ exactly when the skid register is empty. A write never meets a drain of its row,
 the bank needs no priority between them. The shot count goes on after a cut shot, so the next shot takes the other
 parity, and restarts at 0 after a core reset.
 
-Each counterexample found with a deliberately broken model gives a directed case for the testbench:
+Each counterexample found with a deliberately broken model became a directed case of the testbench, checked word
+by word against the reference model. A stale occupancy bit shows at the ports only after the map changes, because
+every repaired lane writes its byte in every shot, so the cases for the drain, ``clear_all`` and core reset rewrite
+the map with the core disabled.
 
 .. list-table::
    :header-rows: 1
 
    * - Broken rule
+     - Run
      - Case
    * - late rule allows distance 0
+     - ``test=dead_spare``
      - beam 1 with spare beam 0 and offset 0: late flag, no dose on beam 0
    * - no ``clear_all`` after a cut shot
-     - a shot cut at beat 2 whose lanes 0 and 1 have offset-1 spares in beams 0 and 1: the next shot gets nothing
+     - ``test=framing``
+     - a shot cut at beat 2 whose beams 16 and 17 send offset-1 doses to beams 0 and 1: the next shot gets nothing there
    * - ``clear_all`` from the last beat
-     - a shot cut at beat 0 with beam 1's spare in beam 8: beam 8 gets nothing later
+     - ``test=config``
+     - a shot cut at beat 0 while beam 1 sends its dose to beam 8, then beam 1 made good: beam 8 gets nothing later
    * - drain leaves the occupancy bit set
-     - beam 1 with spare beam 8: the row is not read again two shots later
+     - ``test=config``
+     - beam 8's row drained, then drained again two shots later with nothing written: it gets nothing
    * - skid register not emptied
-     - a cut shot whose padding slot waits in the skid behind a stalled beat: every slot exactly once
+     - ``test=conflict``
+     - a shot cut at beat 2, where two rows of bank 0 stall the beat with the padding slot in the skid: every slot once
    * - round-robin search does not wrap
-     - a lane below the pointer asks alone and is granted at once
+     - ``test=bunched``
+     - beams 1 and 8 with spares in bank 1: lane 0 of beat 1 is granted through the wrap, with no stall
    * - core reset keeps the occupancy bits
-     - a core reset between a write and its drain: the next whole shot gets nothing
+     - ``test=core_reset``
+     - a reset after beam 8's pending dose is written, a map rewrite, and a next shot that gives beam 8 nothing
    * - a byte named twice takes the higher lane
-     - lanes 0 and 2 with one spare: lane 0's dose is written
+     - ``test=dead_spare``
+     - lanes 0 and 2 of beat 300 with one spare: lane 0's dose is written
 
 Resets
 ------
@@ -419,6 +431,150 @@ AHB side raises ``session_req`` two cycles after clearing its pointer. The two-c
 When a session opens after a core reset, the AHB side sends the whole configuration set again. The configuration
 transfer register has no reset and changes only while its handshake is idle, so a transfer cut by an AHB reset gives
 the core either the complete set or nothing.
+
+Size
+----
+
+The solver's taps move the size most. We synthesized the whole block at each accepted value and took the one nearest
+the planned 50,000 instances. The counts are cells of the mapped netlist, macros included, from ``make cell-count``
+on the RTL of the commit that set the value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NEIGHBOR_TAPS``
+     - Cells at synthesis
+     - Area (um2, cells and macros)
+   * - 2
+     - 54,220
+     - 14,764
+   * - 3
+     - 57,623
+     - 15,232
+   * - 4
+     - 60,874
+     - 15,697
+
+``NEIGHBOR_TAPS`` is 2. Even at this bound the block is about 8% over the estimate, so the planned size is corrected
+to about 54,000 cells at synthesis. The largest units are the solver's 16 multipliers, the crossbar's byte steering
+from eight lanes to 64 bank bytes, and the lookup's prefetch FIFO of eight beats (2,048 flops).
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: rasterizer pins, input registers, defect lookup, solver,
+crossbar, reorder banks, output stage and link pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip, 10.8 um
+     - Input registers and skid buffer at the ``rast_*`` pins
+   * - West-centre
+     - The four lookup macros standing upright, flush with the south core edge, pins turned east toward the solver
+   * - Centre
+     - Solver lanes, line buffer and crossbar, above the lookup macros and between the bank rows
+   * - East-centre
+     - The eight banks in two rows of four, flush with the north and south core edges, pins facing west toward the
+       crossbar
+   * - East strip, 10.8 um
+     - Output stage and the four launch clusters at their pins
+   * - North, over the lookup macros
+     - ``brm_csr`` and the map FIFO beneath the AHB pins
+
+The outline comes from the first synthesis after the scan flops are swapped in. The core area is the cell area plus
+the macro area over 0.54, twice as wide as high and a whole number of 0.27 um rows high. Margins of 2.16 um north and
+south (eight rows, also a multiple of the M4 pitch, so macro pins flush with the core edge land on tracks) and
+4.32 um east and west keep the die at 2:1. At ``NEIGHBOR_TAPS`` 2 (run ``place-t2``) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after the scan swap
+     - 7,666.9 um2
+   * - Macros
+     - 7,865.1 um2 (4 x 16.72 x 84 + 8 x 8.36 x 33.6)
+   * - Core
+     - 239.76 x 119.88 um, 444 rows, 54.04%
+   * - Die
+     - 248.40 x 124.20 um
+
+The outline is fixed at RTL freeze by setting the row count (``FLOORPLAN_ROWS``).
+
+Each macro's pin edge gets a channel sized for five hold buffers per data input and one buffer per output, at half
+density over the macro's height, plus a 1.08 um halo on either side, because every SRAM input needs about 50 ps of
+hold at every corner. This gives 3.888 um between lookup macros (138 inputs, 128 outputs) and 5.616 um between banks
+(144 inputs, 64 outputs). Soft blockages keep global placement out of the channels, so that they take only hold and
+repair buffers. Macros sit flush with the core edges, since rows under 14 um beside a macro get no tap.
+
+Pins sit on every eighth track, on M4 on the west and east edges and on M5 on the north and south edges.
+
+- West: ``rast_dose`` lanes 0 to 3 below the controls and lanes 4 to 7 above, centred on the edge.
+- North: the AHB group centred at 30% of the die width, over the lookup macros, with ``hclk`` in its middle.
+- East: each link group's nine pins together with its clock in the middle, group 0 northmost, one empty slot between
+  groups, centred on the edge.
+- South: ``core_clk`` in the middle, with the reset, test and scan pins beside it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+
+M6 and M8 both run east-west, so the M7 straps join the lower grid to the M8 and M9 mesh. The block's supply pins are
+on M9. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of 0.114 um, because the default
+arrays break the deck's cut spacing. Each macro's M4 supply pins get their own M5 straps at 2.7 um, tied to the M6
+straps that cross the macro. Signals stay on M2 to M7.
+
+For the IR drop we take the sustained workload's logic power plus 3.0 mW per lookup macro and 2.0 mW per bank
+(28 mW of macros). With 20 to 30 mW of logic on a core of 0.0287 mm2 this is 1.7 to 2.0 W/mm2. The grid is fed at
+bump sites 50 um apart or closer per rail, over the bump's footprint on M9, so that the figure is real.
+
+Budgets
+-------
+
+- West edge: a ``rast_*`` path has 892.857 - 580 - 25 = 288 ps inside the block before OCV. The budget counts from
+  the mean clock arrival at the registers, so the tree's insertion delay is not part of it, and the input and
+  ``rast_ready`` flops sit at the pins.
+- Link: every data transition lies within 30 ps of its group's clock edge at the pins, less 1 ps of clock
+  uncertainty, at SS and at FF. Each group's nine launch flops are one cell type on one clock leaf.
+- Stall bound: a beat stays in the request registers for as many cycles as its busiest bank has distinct rows, so
+  it stalls for that number less one. Under the map rules no beat stalls, and a whole shot takes 514 cycles against
+  560, which leaves 46 cycles for stalls.
+- Latency: 11 cycles by the stage table, 13 for beats 0 and 1 of a shot, against 22.
 
 Clocks
 ------

@@ -2,7 +2,7 @@ FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/brm_slice/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/brm_slice/$(FLOW_VARIANT)
@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth cell-count floorplan place
+.PHONY: synth cell-count floorplan place cts route final views
 
 synth:
 	$(ORFS) synth
@@ -38,3 +38,26 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session of their own.
+VIEWS_DIR := $(abspath $(FLOW_DIR)/../build/views)
+
+views: final
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/brm_slice.v
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/brm_slice.gds
+	cp $(FLOW_DIR)/../constraints/func.sdc $(VIEWS_DIR)/brm_slice.sdc

@@ -136,7 +136,8 @@ begin
   case BEAT:
     if s.cut then
       next.cut := true;
-      if (s.beat + 1) % 2 = 0 then
+      -- a cut shot with an odd number of beats gets a padding slot
+      if (s.beat + 1) % 2 = 1 then
         next.kind := PADDING;
       else
         next.kind := TRAILER;

@@ -1,0 +1,46 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner with placement parasitics unless the row
+says otherwise, and hold at the fast corner with ideal clocks before the tree. Area is standard cells without taps.
+The record of each run is the file of its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+   * - ``synth-taps``
+     - ``af1be63``
+     - synthesis at ``NEIGHBOR_TAPS`` 2, 3, 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 54,220 / 57,623 / 60,874 cells
+   * - ``place-t3``
+     - ``a901cf6``
+     - detailed placement, ``NEIGHBOR_TAPS`` 3
+     - -114
+     - 
+     - -12.6
+     - 0 (trial global route)
+     - 
+     - 62,227, 8,311.7
+   * - ``place-t2``
+     - ``72ba996``
+     - detailed placement, ``NEIGHBOR_TAPS`` 2
+     - -69.9 (all), +35.7 (register to register)
+     - -1,814
+     - -12.8
+     - 
+     - 
+     - 51,868, 7,570.2

@@ -29,6 +29,7 @@ reset-x:
 	bash scripts/reset_x.sh
 
 include flow/flow.mk
+include scripts/own.mk
 
 # LAYOUT CHECKS
 early: place

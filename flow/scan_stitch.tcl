@@ -240,12 +240,9 @@ proc scan_out_connect {block port source flavor} {
       scan_tie_remove $old
     }
   } else {
-    if {$own} {
-      scan_tie_remove $net
-    } else {
-      $bterm disconnect
-      scan_tie_remove $net
-    }
+    # The port leaves its net first, so that a tie cell left alone on it is removed.
+    $bterm disconnect
+    scan_tie_remove $net
     set index [regsub -all {[^0-9]} $port {}]
     set net [odb::dbNet_create $block "scan_out_net_$index"]
     $bterm connect $net

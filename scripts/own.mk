@@ -1,0 +1,33 @@
+# OWN CHECKS
+# The timing scripts read the parasitics that sign-off extracted, so they run after it.
+FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
+CHECK_ODB    ?= $(FINAL_ODB)
+SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
+OPENROAD_RUN  = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: own-checks link-skew clock-tree utilization scan-shift
+
+own-checks: utilization clock-tree link-skew scan-shift
+
+# Each corner is timed in a session of its own.
+link-skew:
+	@status=0; \
+	for corner in SS FF; do \
+		CORNER=$$corner ODB_FILE=$(CHECK_ODB) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+			$(OPENROAD_RUN) scripts/link_skew.tcl || status=1; \
+	done; \
+	exit $$status
+
+clock-tree:
+	@status=0; \
+	for corner in SS FF TT; do \
+		CORNER=$$corner ODB_FILE=$(CHECK_ODB) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+			$(OPENROAD_RUN) scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+utilization:
+	ODB_FILE=$(CHECK_ODB) $(OPENROAD_RUN) scripts/utilization.tcl
+
+scan-shift:
+	ODB_FILE=$(CHECK_ODB) bash scripts/scan_shift.sh $(BUILD)/scan_shift

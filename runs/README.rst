@@ -44,3 +44,12 @@ The record of each run is the file of its name.
      - 
      - 
      - 51,868, 7,570.2
+   * - ``place-t2b``
+     - ``630e0bb``
+     - detailed placement, ``NEIGHBOR_TAPS`` 2
+     - 0 (worst slack +15.1)
+     - 0
+     - -12.9
+     - 
+     - 
+     - 51,740, 7,554.1

@@ -600,3 +600,25 @@ Clocks
      - asynchronous to ``core_clk``, uncertainty 100 ps setup, 10 ps hold
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clock pins run at 100 MHz.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``brm_clock_gate`` around ``ICGx1_ASAP7_75t_L``, with its test enable on
+``test_mode | scan_en``. Each solver lane has one on its stage registers (enabled by ``front_run`` or reset) and one
+on its line buffer, the solver's configuration latch has one, and each bank has one on its occupancy bits (enabled by
+a write, a drain, ``clear_all`` or reset), so a stalled or idle lane and an idle bank do not toggle. The macro clock
+pins take ``core_clk`` directly.
+
+Scan
+----
+
+The block has full scan with 16 chains, ``scan_in[k]`` to ``scan_out[k]``. The flow swaps every flop for ``SDFHx1``
+after synthesis and stitches the chains by location after global placement, since the platform's scan insertion does
+not work on ASAP7. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage. Chains 0 to 14 hold the
+``core_clk`` registers and chain 15 the ``hclk`` registers, so no chain mixes clock domains. Each synchronizer's two
+stages and each link group's nine launch flops are shifted as one unit, and no chain ends on a synchronizer's first
+stage. In ``shift`` mode ``test_mode`` bypasses both reset synchronizers and opens every clock gate, and both clocks
+run at 100 MHz. ASAP7 has no scan flop with an asynchronous reset, which is why every reset in the design is
+synchronous.
+

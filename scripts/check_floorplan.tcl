@@ -164,6 +164,58 @@ check macro_edges {
     [expr {[llength $loose] ? "not flush with the core edge: [join $loose {, }]" : "every macro flush with a core edge"}]
 }
 
+# A legal macro lies inside the die, on the manufacturing grid, overlapping no other macro, and is fixed.
+check macro_legal {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set die [$block getDieArea]
+  set faults {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set name [$macro getName]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name outside the die"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name off the manufacturing grid"
+    }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is [$macro getPlacementStatus]"
+    }
+    foreach other $macros {
+      if {$other eq $macro || [string compare [$other getName] $name] < 0} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$box xMax] > [$obox xMin] && [$box xMin] < [$obox xMax] && [$box yMax] > [$obox yMin] && [$box yMin] < [$obox yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  report_item macro_legal [expr {![llength $faults]}] \
+    [expr {[llength $faults] ? "[llength $faults] faults, first: [lindex $faults 0]" : "inside the die, on grid, fixed, no overlap"}]
+}
+
+# Every supply pin of every instance, macros and taps included, is on a supply net of its own kind.
+check supplies {
+  set loose {}
+  set pins 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} {
+        continue
+      }
+      incr pins
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  report_item supplies [expr {$pins > 0 && ![llength $loose]}] \
+    [expr {[llength $loose] ? "[llength $loose] supply pins unconnected, first: [lindex $loose 0]" : "$pins supply pins on VDD and VSS"}]
+}
+
 # The side that a macro's pins face, from where its signal pins lie in its placed outline.
 proc facing {macro} {
   set box [$macro getBBox]

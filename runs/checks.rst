@@ -39,5 +39,5 @@ Each of the project's own checks was run once on a bad input, to show that it fa
      - a copy of the RTL in which the reset of the link's divider flop is replaced by a hold
      - ``blk_clk`` goes X from 42.8 ns, exit 1
    * - ``scripts/bench_taps.sh``
-     - (fails on a bench that does not print ``BENCH PASS``; its runs come from ``design.json``)
-     - not yet run on a bad input
+     - a copy of the project whose ``design.json`` lists one run, ``+test=no_such_test``
+     - ``taps 3 +test=no_such_test: FAIL (BENCH FAIL no_such_test: 1 errors)``

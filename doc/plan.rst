@@ -601,6 +601,23 @@ Clocks
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clock pins run at 100 MHz.
 
+Clock tree
+~~~~~~~~~~
+
+The core_clk tree is built by ``flow/cts.tcl`` and ``flow/cts_post.tcl`` around the stock tree builder, with
+``BUFx12`` buffers and clock wires estimated as M5. Insertion delay must stay within 350 ps and skew within 80 ps at
+every corner.
+
+- The 20 macro clock pins are taken off ``core_clk`` before the tree is built and hung on the register tree after
+  it, each on a copy of the nearest leaf buffer, so that the SRAMs are clocked with their registers rather than on a
+  tree of their own, which would cost thousands of hold buffers.
+- Each link group's nine launch chains (flop, inverter, output buffer) stand in the row beside their pins, with
+  every other load moved behind a buffer of its own, and the group is clocked from a leaf of its own. All four
+  groups hang from one branch, so their clocks lie close together.
+- The tree step's own repair is skipped. The constraints are read again once the tree is built, so that the port
+  budgets count from the measured mean clock arrival, and setup and hold are repaired then, with 10 ps of hold
+  margin for the fast corner.
+
 Clock gates
 ~~~~~~~~~~~
 

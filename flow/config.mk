@@ -58,12 +58,31 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 
+# CLOCK TREE
+# cts.tcl and cts_post.tcl build the tree around the macros and link groups.
+# Timing is repaired in cts_post.tcl, once the constraints have been read
+# again against the built tree, so the step's own repair is skipped.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export TREE_SDC_FILE          = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired 10 ps beyond the constraint, for the fast corner and for
+# the extracted parasitics that replace the estimates.
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl
 
 # The stock rules do not list these hooks among the inputs of their steps.
 FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/scan_replace.tcl
 $(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -53,3 +53,12 @@ The record of each run is the file of its name.
      - 
      - 
      - 51,740, 7,554.1
+   * - ``route-t2``
+     - ``72ba996`` (placement of ``place-t2``)
+     - clock tree and global route; detailed route not finished
+     - 0 (worst slack +1.1, global route)
+     - 0
+     - +10.0 (0 violations)
+     - 0
+     - 14,116 after the first detailed pass
+     - 3,915 hold buffers added

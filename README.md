@@ -14,8 +14,9 @@ bank macros in two rows along the north and south edges, and the logic between t
 
 ## Targets and results
 
-Figures are from the runs named, on the commit in brackets. The design is not signed off: no routed database and no
-whole `signoff run` exist yet.
+Figures are from the runs named, on the commit in brackets. The design is not signed off: detailed routing of the
+first clock-tree run had not finished, so no routed database, GDS or whole `signoff run` exists yet. Before the
+routed database, slack comes from the flow's own timing with estimated parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,7 +28,8 @@ whole `signoff run` exist yet.
 | Utilization after placement | | 54.3% | `place-t2b` |
 | SLVT share | at most 32% of cells | 13.0% | `place-t2b` |
 | core_clk setup, slow corner, placed | 0 | WNS 0, worst slack +15.1 ps (ideal clocks) | `place-t2b` |
-| Hold, fast corner | 0 | -12.9 ps before the tree, not yet repaired | `place-t2b` |
+| Hold, fast corner | 0 | +10.0 ps at global route, after 3,915 hold buffers | `route-t2` |
+| Global route overflow | 0 | 0 on every layer | `route-t2` |
 | core_clk insertion, skew | at most 350 ps, 80 ps | not yet measured on a built tree | |
 | Link data-to-clock skew | within 30 ps, groups within 150 ps | not yet measured on a routed database | |
 | Routing layers | signal on M1 to M7 | `MAX_ROUTING_LAYER` M7, no signal pin above | `place-t2b` floorplan check |
@@ -47,9 +49,14 @@ Closed:
 - Constraints for `func` and `shift`, and the flow through detailed placement on the designed floorplan, with
   `signoff run --early` passing on the placed database.
 
+- The clock tree and global route (run `route-t2`), with the macro clock pins on the register tree and each link
+  group on a leaf of its own.
+- The crossings and the netlist structure pass sign-off on the placed netlist.
+
 Open:
 
-- Clock tree, routing, GDS, the hand-off views and a whole `signoff run` in both modes.
+- Detailed routing, GDS, the hand-off views and a whole `signoff run` in both modes. The first detailed route had
+  11,527 markers in its second iteration when the run was stopped.
 - The link skew table, clock insertion and skew, and IR drop, which need a built tree or a routed database.
 - RTL freeze and the fixed outline.
 - Three mutants survive. Two change nothing at the ports (the round-robin pointer, whose order of writes to different

@@ -41,5 +41,10 @@ check-floorplan: place
 check:
 	bash scripts/check.sh
 
+# The whole sign-off: the flow to GDS, the hand-off views, signoff and the own checks.
+signoff: views
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j 8
+	$(MAKE) --no-print-directory own-checks
+
 clean:
 	rm -rf $(BUILD)/*

@@ -61,3 +61,4 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/brm_slice.v
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/brm_slice.gds
 	cp $(FLOW_DIR)/../constraints/func.sdc $(VIEWS_DIR)/brm_slice.sdc
+	cp $(FLOW_DIR)/../constraints/shift.sdc $(VIEWS_DIR)/brm_slice_shift.sdc

@@ -93,4 +93,8 @@ rumur (Debian package).
 | `make taps` | the testbench at `NEIGHBOR_TAPS` 3 and 4 |
 | `make reset-x` | four-state reset simulation in Icarus |
 | `make model` | the Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/flow/` |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
+| `make signoff` | the flow to GDS, the views, a whole `signoff run` and the own checks (hours; outside CI) |
+| `make own-checks` | link skew table, clock insertion and skew, utilization and SLVT share, scan shift through every chain |
+| `make coverage` | line and branch coverage of the bench |

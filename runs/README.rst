@@ -55,10 +55,10 @@ The record of each run is the file of its name.
      - 51,740, 7,554.1
    * - ``route-t2``
      - ``72ba996`` (placement of ``place-t2``)
-     - clock tree and global route; detailed route not finished
+     - detailed route (no fill, GDS or sign-off yet)
      - 0 (worst slack +1.1, global route)
      - 0
-     - +10.0 (0 violations)
+     - +10.0 (0 violations, global route)
      - 0
-     - 14,116 after the first detailed pass
+     - 0 router markers
      - 3,915 hold buffers added

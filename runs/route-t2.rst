@@ -1,10 +1,12 @@
-route-t2: clock tree and global route, detailed route under way
-===============================================================
+route-t2: clock tree, global and detailed route
+===============================================
 
 The placement of ``place-t2`` (RTL of ``72ba996``, ``NEIGHBOR_TAPS`` 2) taken on through the clock tree and global
 routing in a flow variant of its own, on 8 threads, with ``flow/cts.tcl`` and ``flow/cts_post.tcl``. Detailed
-routing was still in its second iteration when this record was written, so the run has no routed database, GDS or
-sign-off result yet.
+routing converged to no marker in its fifth iteration. The fill, the GDS and a sign-off run had not been made when
+this record was written.
+
+.. image:: route-t2.png
 
 Clock tree
 ----------
@@ -41,8 +43,9 @@ Global route
      - WNS 0, worst slack +1.1 ps
    * - Hold, fast corner
      - 0 violations, worst slack +10.0 ps
-   * - Detailed route, first iterations
-     - 14,116 markers after the first pass, 11,527 at 70% of the second
+   * - Detailed route
+     - markers 14,116, 2,695, 136, then 0 after the fifth iteration; 637,015 vias; antenna check 0 net and 0 pin
+       violations; 1 h 42 min on 8 threads, 23.3 GB peak
 
 The clock tree's figures (insertion, skew, link group spread) were not yet measured with ``scripts/clock_tree.tcl``
 and ``scripts/link_skew.tcl``, which read sign-off's extracted parasitics of a routed database. The stock report

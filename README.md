@@ -7,15 +7,15 @@ neighbouring beams, and sends 4-bit doses to the blanker over four DDR lane grou
 flat ASAP7 block at 1.12 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros (four 256x128 defect-map macros and eight 128x64
 two-port bank macros), controlled over AHB-Lite.
 
-![Placed block: lookup macros west, banks east, 248.4 x 124.2 um](runs/place-t2b.png)
+![Routed block: lookup macros west, banks east, 248.4 x 124.2 um](runs/route-t2.png)
 
-The placed block (run `place-t2b`): four lookup macros standing west-centre with their pins to the east, eight
-bank macros in two rows along the north and south edges, and the logic between them.
+The routed block (run `route-t2`, signal on M2 to M7): four lookup macros standing west-centre with their pins to the
+east, eight bank macros in two rows along the north and south edges, and the logic between them.
 
 ## Targets and results
 
-Figures are from the runs named, on the commit in brackets. The design is not signed off: detailed routing of the
-first clock-tree run had not finished, so no routed database, GDS or whole `signoff run` exists yet. Before the
+Figures are from the runs named, on the commit in brackets. The design is not signed off: the first routed database has no fill,
+GDS or whole `signoff run` yet. Before the
 routed database, slack comes from the flow's own timing with estimated parasitics.
 
 | Target | Limit | Measured | Run |
@@ -30,6 +30,7 @@ routed database, slack comes from the flow's own timing with estimated parasitic
 | core_clk setup, slow corner, placed | 0 | WNS 0, worst slack +15.1 ps (ideal clocks) | `place-t2b` |
 | Hold, fast corner | 0 | +10.0 ps at global route, after 3,915 hold buffers | `route-t2` |
 | Global route overflow | 0 | 0 on every layer | `route-t2` |
+| Detailed route | no marker | 0 markers, 0 antenna violations | `route-t2` |
 | core_clk insertion, skew | at most 350 ps, 80 ps | not yet measured on a built tree | |
 | Link data-to-clock skew | within 30 ps, groups within 150 ps | not yet measured on a routed database | |
 | Routing layers | signal on M1 to M7 | `MAX_ROUTING_LAYER` M7, no signal pin above | `place-t2b` floorplan check |
@@ -49,14 +50,14 @@ Closed:
 - Constraints for `func` and `shift`, and the flow through detailed placement on the designed floorplan, with
   `signoff run --early` passing on the placed database.
 
-- The clock tree and global route (run `route-t2`), with the macro clock pins on the register tree and each link
+- The clock tree, global and detailed route (run `route-t2`), with the macro clock pins on the register tree and each link
   group on a leaf of its own.
 - The crossings and the netlist structure pass sign-off on the placed netlist.
 
 Open:
 
-- Detailed routing, GDS, the hand-off views and a whole `signoff run` in both modes. The first detailed route had
-  11,527 markers in its second iteration when the run was stopped.
+- Fill, GDS, the hand-off views and a whole `signoff run` in both modes on the routed database of `route-t2`,
+  which was routed with no marker.
 - The link skew table, clock insertion and skew, and IR drop, which need a built tree or a routed database.
 - RTL freeze and the fixed outline.
 - Three mutants survive. Two change nothing at the ports (the round-robin pointer, whose order of writes to different

@@ -55,10 +55,10 @@ The record of each run is the file of its name.
      - 51,740, 7,554.1
    * - ``route-t2``
      - ``72ba996`` (placement of ``place-t2``)
-     - detailed route (no fill, GDS or sign-off yet)
-     - 0 (worst slack +1.1, global route)
+     - detailed route and final report (sign-off not yet)
+     - +7.6 (slow, extracted, flow's report)
      - 0
-     - +10.0 (0 violations, global route)
+     - +0.1 (fast, extracted, flow's report)
      - 0
      - 0 router markers
      - 3,915 hold buffers added

@@ -3,8 +3,7 @@ route-t2: clock tree, global and detailed route
 
 The placement of ``place-t2`` (RTL of ``72ba996``, ``NEIGHBOR_TAPS`` 2) taken on through the clock tree and global
 routing in a flow variant of its own, on 8 threads, with ``flow/cts.tcl`` and ``flow/cts_post.tcl``. Detailed
-routing converged to no marker in its fifth iteration. The fill, the GDS and a sign-off run had not been made when
-this record was written.
+routing converged to no marker in its fifth iteration, and the flow's fill and final report followed.
 
 .. image:: route-t2.png
 
@@ -52,3 +51,25 @@ and ``scripts/link_skew.tcl``, which read sign-off's extracted parasitics of a r
 of the global-route stage gives a core_clk latency of 342 ps at the reset synchronizer's flop and 165 ps at a solver
 clock gate at the slow corner. This run also predates two fixes in the placement (``scan_en`` given the whole period,
 and no tie cell left on ``scan_out`` nets, see ``place-t2b``), so the next routing run starts from ``place-t2b``.
+
+Final report
+------------
+
+The flow's final report reads the extracted parasitics again for each corner (``flow/final_post.tcl``). These are the
+flow's own figures, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS, TNS
+     - Hold WNS, TNS
+   * - slow
+     - +7.59 ps, 0
+     - +22.54 ps, 0
+   * - fast
+     - +177.08 ps, 0
+     - +0.09 ps, 0
+
+Design area after fill is 16,225 um2 (56% of the core, macros included).
+

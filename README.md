@@ -28,7 +28,7 @@ routed database, slack comes from the flow's own timing with estimated parasitic
 | Utilization after placement | | 54.3% | `place-t2b` |
 | SLVT share | at most 32% of cells | 13.0% | `place-t2b` |
 | core_clk setup, slow corner, placed | 0 | WNS 0, worst slack +15.1 ps (ideal clocks) | `place-t2b` |
-| Hold, fast corner | 0 | +10.0 ps at global route, after 3,915 hold buffers | `route-t2` |
+| Setup and hold after routing, flow's own report | 0 | slow: setup +7.6 ps, hold +22.5 ps; fast: setup +177.1 ps, hold +0.1 ps | `route-t2` |
 | Global route overflow | 0 | 0 on every layer | `route-t2` |
 | Detailed route | no marker | 0 markers, 0 antenna violations | `route-t2` |
 | core_clk insertion, skew | at most 350 ps, 80 ps | not yet measured on a built tree | |

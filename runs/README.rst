@@ -62,3 +62,12 @@ The record of each run is the file of its name.
      - 0
      - 0 router markers
      - 3,915 hold buffers added
+   * - ``signoff-t2``
+     - database of ``route-t2``
+     - sign-off layout and timing groups
+     - -1,214 (``shift``, reset to ``ahb_hreadyout``); ``func`` met
+     - 
+     - +0.09
+     - 
+     - 0 router markers (routing check passes)
+     - 8,167.8

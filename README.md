@@ -14,8 +14,8 @@ east, eight bank macros in two rows along the north and south edges, and the log
 
 ## Targets and results
 
-Figures are from the runs named, on the commit in brackets. The design is not signed off: the first routed database has no fill,
-GDS or whole `signoff run` yet. Before the
+Figures are from the runs named, on the commit in brackets. The design is not signed off: on the first routed database only the
+layout and timing groups of `signoff run` have been run (run `signoff-t2`), and three items fail (signoff/pending). Before the
 routed database, slack comes from the flow's own timing with estimated parasitics.
 
 | Target | Limit | Measured | Run |
@@ -31,8 +31,8 @@ routed database, slack comes from the flow's own timing with estimated parasitic
 | Setup and hold after routing, flow's own report | 0 | slow: setup +7.6 ps, hold +22.5 ps; fast: setup +177.1 ps, hold +0.1 ps | `route-t2` |
 | Global route overflow | 0 | 0 on every layer | `route-t2` |
 | Detailed route | no marker | 0 markers, 0 antenna violations | `route-t2` |
-| core_clk insertion, skew | at most 350 ps, 80 ps | not yet measured on a built tree | |
-| Link data-to-clock skew | within 30 ps, groups within 150 ps | not yet measured on a routed database | |
+| core_clk insertion, skew | at most 350 ps, 80 ps | 287 ps and 42 ps at SS, 182 ps and 35 ps at FF (flow session, extracted); sign-off clocks check passes | `route-t2`, `signoff-t2` |
+| Link data-to-clock skew | within 30 ps, groups within 150 ps | window met with +3.0 ps to spare at SS and +16.8 ps at FF, group clocks 1.1 ps apart (flow session); skew table script not yet run on sign-off's parasitics | `route-t2` |
 | Routing layers | signal on M1 to M7 | `MAX_ROUTING_LAYER` M7, no signal pin above | `place-t2b` floorplan check |
 | Static IR drop | at most 3% per rail | not yet run | |
 | Mutants | 85% and 70% | 28 of 30, 19 of 20 | `make mutants` (`630e0bb`) |
@@ -58,7 +58,12 @@ Open:
 
 - Fill, GDS, the hand-off views and a whole `signoff run` in both modes on the routed database of `route-t2`,
   which was routed with no marker.
-- The link skew table, clock insertion and skew, and IR drop, which need a built tree or a routed database.
+- The own scripts (link skew table, clock insertion and skew, scan shift) on sign-off's parasitics and the final
+  netlist, and the function, logic, power, IR, DRC and LVS groups of sign-off.
+- Three sign-off items fail on the routed database (signoff/pending): `shift` setup from `hresetn` to
+  `ahb_hreadyout`, slew at a few SE pins of the `scan_en` tree, and no input buffer on `scan_in[15]`.
+- The netlist written from the routed database still drives each `scan_out` port from a leftover tie cell as well,
+  since that run predates the scan stitch fix.
 - RTL freeze and the fixed outline.
 - Three mutants survive. Two change nothing at the ports (the round-robin pointer, whose order of writes to different
   rows is not visible, and the trailer-kind term of `clear_all`, since only trailers carry the framing flag), and one

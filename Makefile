@@ -5,18 +5,30 @@ TOP := brm_slice
 CONFIG := signoff/$(TOP).toml
 BUILD := build
 
-.PHONY: all bench mutants coverage model taps reset-x check early check-floorplan signoff clean
+.PHONY: all macro-views bench mutants coverage model taps reset-x check early check-floorplan signoff clean
 
 all: place
 
+# SIGN-OFF VIEWS OF THE SRAMS
+# Sign-off reads the SRAMs' Liberty without its power groups (scripts/macro_liberty.py). The flow keeps the
+# platform's view.
+MACRO_LIBS := $(BUILD)/macros/fakeram_256x128.lib $(BUILD)/macros/fakeregfile_128x64.lib
+MACRO_LIB_SOURCE = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+
+$(BUILD)/macros/%.lib: scripts/macro_liberty.py $(MACRO_LIB_SOURCE)/%.lib
+	mkdir -p $(@D)
+	python3 scripts/macro_liberty.py $(MACRO_LIB_SOURCE)/$*.lib $@
+
+macro-views: $(MACRO_LIBS)
+
 # FUNCTION
-bench:
+bench: macro-views
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: macro-views
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants -j 8
 
-coverage:
+coverage: macro-views
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 model:
@@ -32,7 +44,7 @@ include flow/flow.mk
 include scripts/own.mk
 
 # LAYOUT CHECKS
-early: place
+early: place macro-views
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: place
@@ -41,10 +53,14 @@ check-floorplan: place
 check:
 	bash scripts/check.sh
 
-# The whole sign-off: the flow to GDS, the hand-off views, signoff and the own checks.
-signoff: views
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j 8
-	$(MAKE) --no-print-directory own-checks
+# The whole sign-off: the flow to GDS, the hand-off views, signoff and the own checks. The own checks run
+# whatever the verdict, and the target fails if either fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: views macro-views
+	@status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

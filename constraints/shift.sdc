@@ -67,11 +67,10 @@ set_output_delay {*}$core_reference -max 2000 $link
 set_output_delay {*}$core_reference -min 0 $link
 
 # RESETS
-# Both resets are asynchronous to every clock. With test mode high they bypass their synchronizers, and they are
-# bounded to one functional core period with no hold check.
-set resets [get_ports {core_rst_n hresetn}]
-set_max_delay 890 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# The scan protocol holds both resets inactive while shifting (integration notes, section Test). With test mode
+# high a reset would bypass its synchronizer and reach ahb_hreadyout and the reset terms of every register without a
+# clock, so the shift timing holds the reset pins at their inactive level. The functional mode keeps them free.
+set_case_analysis 1 [get_ports {core_rst_n hresetn}]
 
 # CLOCK DOMAIN CROSSINGS
 # Functional crossings stay in the netlist but capture nothing while shifting. They keep the functional bound,

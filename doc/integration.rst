@@ -45,3 +45,7 @@ Test
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks run at 100 MHz, and the 16 chains run from
 ``scan_in[k]`` to ``scan_out[k]``. ``test_mode`` bypasses both reset synchronizers and enables every clock gate.
+The tester holds ``core_rst_n`` and ``hresetn`` high while it shifts: with ``test_mode`` high a reset pin reaches
+the reset terms of the registers and ``ahb_hreadyout`` with no synchronizer, so a reset pulse during a shift is
+not timed. The shift constraints hold both pins at 1 by case analysis; the functional constraints time them.
+Each ``scan_in`` pin drives one buffer beside it, and each ``scan_out`` pin is driven by one.

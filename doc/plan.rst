@@ -544,15 +544,15 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 5.4
    * - M8
      - horizontal
-     - 1.6
-     - 10.8
+     - 1.8
+     - 6.0
    * - M9
      - vertical
-     - 1.6
-     - 10.8
+     - 1.8
+     - 6.0
 
 M6 and M8 both run east-west, so the M7 straps join the lower grid to the M8 and M9 mesh. The block's supply pins are
 on M9. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of 0.114 um, because the default
@@ -562,6 +562,13 @@ straps that cross the macro. Signals stay on M2 to M7.
 For the IR drop we take the sustained workload's logic power plus 3.0 mW per lookup macro and 2.0 mW per bank
 (28 mW of macros). With 20 to 30 mW of logic on a core of 0.0287 mm2 this is 1.7 to 2.0 W/mm2. The grid is fed at
 bump sites 50 um apart or closer per rail, over the bump's footprint on M9, so that the figure is real.
+
+The first grid had straps of 1.6 um at 10.8 um on M8 and M9 and M7 at 10.8 um. On the routed database of run
+route-t2, with the specification's macro power, it dropped 3.1% on VDD and 3.9% on VSS (run signoff-t2, an
+OpenROAD analysis with sign-off's script, resistances and feed points). M7 to M9 have about 0.4 ohm a square, and
+most of the loss was in M8, M9 and their vias near the feed points. M8 and M9 carry no signal, so their straps
+widened to 1.8 um (the rules allow 2.0) at 6.0 um, and M7 went to 5.4 um. With straps of 2.0 um at 6.0 um the same
+analysis read 1.35% on VDD and 1.63% on VSS. The figure that counts is sign-off's ir check on the final run.
 
 Budgets
 -------

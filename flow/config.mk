@@ -20,6 +20,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
 
+# Register arrays are mapped to flops word by word as soon as they are read,
+# so that each flop keeps its RTL name (flow/synth_memories.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_memories.tcl
+
 # MACROS
 # The macro models stay out of synthesis, which sees the Liberty views as
 # black boxes.
@@ -44,7 +48,7 @@ export FREE_SCAN_CONTROLS = 1
 # floorplan.tcl swaps in the scan flops and derives the outline from that
 # netlist. Once the outline is frozen, FLOORPLAN_ROWS holds its row count.
 export FLOORPLAN_UTILIZATION = 54
-export FLOORPLAN_ROWS       ?=
+export FLOORPLAN_ROWS       ?= 444
 export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
@@ -68,9 +72,15 @@ export TREE_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired 10 ps beyond the constraint, for the fast corner and for
-# the extracted parasitics that replace the estimates.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 20 ps beyond the constraint, for the fast corner and for
+# the extracted parasitics that replace the estimates: at 10 ps, run route-t2
+# kept 0.09 ps at the fast corner after extraction.
+export HOLD_SLACK_MARGIN = 20
+
+# Slew is repaired 20% inside Liberty's limit: in run signoff-t2 a BUFx24
+# driving 83 scan enable pins across the solver read 0.33 to 0.35 ns after
+# extraction, against 0.32 ns.
+export SLEW_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -82,6 +92,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl
 
 # The stock rules do not list these hooks among the inputs of their steps.
 FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+$(FLOW_RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/scan_replace.tcl
 $(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

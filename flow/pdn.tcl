@@ -10,14 +10,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 and M8 both run east-west, so the M7 straps are what join the lower grid
 # to the mesh. The block's supply pins are on M9. The straps from M7 up are
 # centred on tracks, since M7 takes only on-grid wires.
+#
+# M7 to M9 have about 0.4 ohm a square in the extraction rules, so the drop
+# is made mostly in the top mesh, spreading from the bumps. In run signoff-t2
+# (straps of 1.6 um at 10.8 um on M8 and M9, M7 at 10.8 um) the drop at the
+# specification's macro power read 3.1% on VDD and 3.9% on VSS. M8 and M9
+# carry signals nowhere, so their straps are 1.8 um wide (the rules allow 2.0)
+# at a 6.0 um pitch, with 1.2 um between the rails (at least 1.0 for wide
+# metal), and M7 doubles to a 5.4 um pitch; M7 carries 2% of the signal wire.
+# Each bump then feeds two or three straps of its rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0 -snap_to_grid
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

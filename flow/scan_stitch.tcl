@@ -261,13 +261,44 @@ proc scan_out_connect {block port source flavor} {
   [$buffer findITerm A] connect [$source getNet]
 }
 
+# scan_in is unread in the RTL, so the flow gives it no port buffer. Each chain's input gets one beside its pin,
+# which drives the chain's first register.
+proc scan_in_connect {block port first flavor} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${port}_port"]
+    $bterm connect $net
+  }
+  set index [regsub -all {[^0-9]} $port {}]
+  set buffer [$block findInst "scan_in_buffer_$index"]
+  if {$buffer eq "NULL"} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavor]
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block "scan_in_net_$index"]
+    [$buffer findITerm Y] connect $output
+    set pins [$bterm getBPins]
+    if {[llength $pins] && [[lindex $pins 0] getPlacementStatus] ne "NONE"} {
+      set box [[lindex $pins 0] getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+    } else {
+      $buffer setLocation {*}[$first getLocation]
+    }
+    $buffer setPlacementStatus PLACED
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
 # STITCH
 # SDFH has only QN, so every register inverts the data that it shifts on.
 dict for {chain order} $chains {
   if {![llength $order]} {
     utl::error FLW 714 "scan chain $chain has no registers"
   }
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set first [lindex $order 0]
+  regexp {_ASAP7_75t_(L|R|SL)$} [[$first getMaster] getName] -> flavor
+  set previous [scan_in_connect $block "scan_in\[$chain\]" $first $flavor]
   foreach inst $order {
     set input [$inst findITerm SI]
     $input disconnect

@@ -7,7 +7,7 @@ OPENROAD_RUN  = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: own-checks link-skew clock-tree utilization scan-shift
 
-own-checks: utilization clock-tree link-skew scan-shift
+own-checks: utilization clock-tree link-skew scan-shift reset-x
 
 # Each corner is timed in a session of its own.
 link-skew:

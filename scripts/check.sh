@@ -23,6 +23,7 @@ step() {
 }
 
 step function make --no-print-directory mutants
+step coverage make --no-print-directory coverage
 step place make --no-print-directory place
 step early make --no-print-directory early
 step floorplan make --no-print-directory check-floorplan

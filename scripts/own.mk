@@ -5,9 +5,9 @@ CHECK_ODB    ?= $(FINAL_ODB)
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
 OPENROAD_RUN  = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: own-checks link-skew clock-tree utilization scan-shift
+.PHONY: own-checks link-skew clock-tree utilization scan-shift ir-report
 
-own-checks: utilization clock-tree link-skew scan-shift reset-x
+own-checks: utilization clock-tree link-skew scan-shift reset-x ir-report
 
 # Each corner is timed in a session of its own.
 link-skew:
@@ -31,3 +31,7 @@ utilization:
 
 scan-shift:
 	ODB_FILE=$(CHECK_ODB) bash scripts/scan_shift.sh $(BUILD)/scan_shift
+
+# The drop per rail that sign-off found, with the feed points that it used.
+ir-report:
+	python3 scripts/ir_report.py $(SIGNOFF_OUT) $(CONFIG)

@@ -622,8 +622,8 @@ every corner.
   every other load moved behind a buffer of its own, and the group is clocked from a leaf of its own. All four
   groups hang from one branch, so their clocks lie close together.
 - The tree step's own repair is skipped. The constraints are read again once the tree is built, so that the port
-  budgets count from the measured mean clock arrival, and setup and hold are repaired then, with 10 ps of hold
-  margin for the fast corner.
+  budgets count from the measured mean clock arrival, and setup and hold are repaired then, with 20 ps of hold
+  margin for the fast corner (10 ps in run route-t2 left 0.09 ps after extraction).
 
 Clock gates
 ~~~~~~~~~~~
@@ -644,5 +644,18 @@ not work on ASAP7. ``SDFHx1`` has only an inverted output, so a chain inverts at
 stages and each link group's nine launch flops are shifted as one unit, and no chain ends on a synchronizer's first
 stage. In ``shift`` mode ``test_mode`` bypasses both reset synchronizers and opens every clock gate, and both clocks
 run at 100 MHz. ASAP7 has no scan flop with an asynchronous reset, which is why every reset in the design is
-synchronous.
+synchronous. Each ``scan_in`` pin drives a buffer beside it. The tester holds both resets inactive while shifting,
+and the shift constraints hold them at 1.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``af1be63``, its last change (``NEIGHBOR_TAPS`` 2). The freeze was declared once
+sign-off's rtl check had found the netlist of the synthesis of commit ``fd1d089`` equal to it (run ``rtlchk``; 149
+of 28,734 compare points rest on random cycles), with the testbench covering 99.5% of lines and 98.7% of branches. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and CI runs coverage too.
+
+The outline is frozen with it: 444 rows (``FLOORPLAN_ROWS``), a core of 239.76 x 119.88 um that the cells and
+macros of the synthesized netlist fill to 54% at the floorplan, in a die of 248.40 x 124.20 um. The sign-off
+configuration holds the die and core sides as goals.
 

@@ -71,3 +71,30 @@ The record of each run is the file of its name.
      - 
      - 0 router markers (routing check passes)
      - 8,167.8
+   * - ``signoff-t2-rest``
+     - database of ``route-t2``
+     - sign-off function, logic, power, IR, DRC and LVS groups
+     - 
+     - 
+     - 
+     - 
+     - drc passes (65 of 325 windows); rtl, structure and ir fail
+     - 
+   * - ``rtlchk``
+     - ``fd1d089``
+     - synthesis; sign-off rtl and equiv on it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl passes (149 of 28,734 points on random cycles)
+   * - ``ir-grid``
+     - database of ``route-t2``, grid of ``fd1d089``
+     - static IR trials of three grids
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 1.39% VDD, 1.72% VSS on the chosen grid

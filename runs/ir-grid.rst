@@ -37,3 +37,16 @@ Decision: the committed grid (commit ``fd1d089``). M8 and M9 carry no signal, an
 2.0 um with 1.0 um between wide straps, so 1.8 um at 6.0 um leaves 1.2 um between the rails. M7 carries 2% of the
 signal wire (route-t2), so its straps could double. Run ``pdnchk`` (sign-off's drc on the new grid, signal wires
 removed) checks the rules of the new straps and vias.
+
+pdnchk: sign-off's drc on the new grid
+--------------------------------------
+
+The grid of commit ``fd1d089`` on route-t2's database, with every signal wire removed so that only the grid and
+the cells are judged, streamed to GDS by the flow's ``do-gds`` and checked by ``signoff run --only drc``::
+
+    PASS  drc          3 of 3 items passed, 658 s
+            note: the deck ran on 65 of the die's 325 windows; --seed draws others
+            note: 79614 markers lie in 8 rules that stock blocks break too, and are not judged
+
+The wider M8 and M9 straps and the denser M7 straps with their via arrays add no rule beyond a stock block's on the
+windows drawn.

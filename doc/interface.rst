@@ -361,7 +361,8 @@ Where requests meet
      - Several lanes' requests for one bank in one cycle
      - The round-robin winner's row is written with every request for that row, as one byte-masked write. Requests
        for other rows of that bank hold and compete in the next cycle. The beat stalls for the number of distinct rows
-       asked of its busiest bank, less one
+       asked of its busiest bank, less one. The order in which the rows of one bank are written is free and cannot
+       be seen at the ports
    * - Bank byte
      - Two lanes of one beat with the same spare
      - The lower lane's dose is written

@@ -99,7 +99,7 @@ Input (``brm_rast_if``)
 
 The input counts beats from 0 to 511 and checks ``rast_last`` against the count. After a core reset and after a
 framing error it drops beats through the next ``rast_last``. A cut shot with an odd number of beats gets a padding
-slot ahead of its trailer. The trailer slot of a cut shot carries the framing flag. Slots other than beats carry a
+slot ahead of its trailer. Only the trailer slot of a cut shot carries the framing flag. Slots other than beats carry a
 dose of zero. The header carries beat 0, and the padding and trailer slots the shot's last beat number.
 
 With ``CTRL.enable`` low the input takes beats up to beat 511 of the shot in progress and then holds ``rast_ready``
@@ -633,6 +633,11 @@ Every clock gate is a ``brm_clock_gate`` around ``ICGx1_ASAP7_75t_L``, with its 
 on its line buffer, the solver's configuration latch has one, and each bank has one on its occupancy bits (enabled by
 a write, a drain, ``clear_all`` or reset), so a stalled or idle lane and an idle bank do not toggle. The macro clock
 pins take ``core_clk`` directly.
+
+With ``test_mode`` high and ``scan_en`` low the slice keeps running with every clock gate open. Each lane's line
+buffer then shifts at every core edge rather than with each beat, so a beat less than a grid row after a gap in
+traffic can take its lower spreads from another beat, and a conflict stall no longer holds the solver stages. Lanes
+given equal doses still send equal levels. The testbench checks this in ``test=bunched``.
 
 Scan
 ----

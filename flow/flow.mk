@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth cell-count floorplan place cts route final views
+.PHONY: synth cell-count floorplan place cts route final eco views
 
 synth:
 	$(ORFS) synth
@@ -48,17 +48,44 @@ route:
 final:
 	$(ORFS) finish
 
+# ECO
+# Last repairs on the routed database (flow/eco.tcl), in a variant of their own
+# that starts from a copy of the final database. Sign-off, the views and the
+# own checks read this variant.
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/brm_slice/$(ECO_VARIANT)
+ECO_DIRS     = $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/brm_slice/$(ECO_VARIANT) \
+	$(FLOW_WORK)/reports/asap7/brm_slice/$(ECO_VARIANT) $(FLOW_WORK)/objects/asap7/brm_slice/$(ECO_VARIANT)
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
+	mkdir -p $(ECO_DIRS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+
+eco: final $(ECO_RESULTS)/6_final.gds
+
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session of their own.
 VIEWS_DIR := $(abspath $(FLOW_DIR)/../build/views)
 
-views: final
+views: eco
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+		$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/brm_slice.v
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/brm_slice.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/brm_slice.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/brm_slice.gds
 	cp $(FLOW_DIR)/../constraints/func.sdc $(VIEWS_DIR)/brm_slice.sdc
 	cp $(FLOW_DIR)/../constraints/shift.sdc $(VIEWS_DIR)/brm_slice_shift.sdc

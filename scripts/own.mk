@@ -1,6 +1,6 @@
 # OWN CHECKS
 # The timing scripts read the parasitics that sign-off extracted, so they run after it.
-FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB     = $(ECO_RESULTS)/6_final.odb
 CHECK_ODB    ?= $(FINAL_ODB)
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
 OPENROAD_RUN  = openroad -no_init -no_splash -threads 4 -exit

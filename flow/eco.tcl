@@ -2,9 +2,13 @@
 # start database and its constraints are copied into this variant as
 # eco_start.odb and eco_start.sdc; the result is 6_1_fill.odb for the stock
 # final report and GDS steps.
+#
+# Only threshold flavours are swapped. The L, R and SL cells of the platform
+# share footprint and pins, so placement and wires stay as routed and only the
+# GDS is written again. Buffering would need a detailed route of the whole
+# block from new guides, which the routed database no longer holds.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
-set block [ord::get_db_block]
 
 # PARASITICS
 # Both corners read the extracted parasitics, as sign-off does.
@@ -17,70 +21,60 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-puts "eco: [sta::max_slew_violation_count] pins over their slew limit before repair, worst slack\
- [format %.4f [sta::max_slew_check_slack]] ns"
-
-# SNAPSHOT
-# Nets whose pins change or whose cells move lose their wires below.
-set before {}
-foreach net [$block getNets] {
-  set type [$net getSigType]
-  if { $type eq "POWER" || $type eq "GROUND" } {
-    continue
-  }
-  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
-  }]]
-}
-
-# REPAIR
-# repair_design works from the extracted parasitics here. The margin is the
-# flow's, so the fix holds after the nets are routed again.
-remove_fillers
-global_route -start_incremental
-if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 0 -verbose
-detailed_placement
-check_placement -verbose
-
-set changed 0
-foreach net [$block getNets] {
-  set type [$net getSigType]
-  if { $type eq "POWER" || $type eq "GROUND" } {
-    continue
-  }
-  set pins [lsort [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
-  }]]
-  if { ![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins } {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
+# The drivers of the nets whose loads miss the slew limit, and the drivers
+# ahead of them, whose slow edges they pass on.
+proc eco_slew_drivers { } {
+  set report $::env(RESULTS_DIR)/eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if { [string match "*VIOLATED*" $line] } {
+      lappend pins [lindex $line 0]
     }
-    incr changed
+  }
+  close $channel
+  set drivers {}
+  foreach name [lsort -unique $pins] {
+    # The report prints bus indices in brackets, which a pattern would read as a set.
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { $pin eq "" } {
+      error "eco: cannot find pin $name of the slew report"
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] 1
+      foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+        foreach upstream [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $upstream]] 1
+        }
+      }
+    }
+  }
+  return [list [llength [lsort -unique $pins]] [dict keys $drivers]]
+}
+
+lassign [eco_slew_drivers] count drivers
+puts "eco: $count pins over their slew limit before the swap, [llength $drivers] drivers"
+if { $count == 0 } {
+  error "eco: no pin misses its slew limit, so there is nothing to swap"
+}
+
+# SWAP
+set swapped 0
+foreach name $drivers {
+  set inst [get_cells $name]
+  set master [get_property [get_lib_cells -of_objects $inst] name]
+  if { [regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor] } {
+    replace_cell $inst ${stem}SL
+    puts "eco: $name $master to ${stem}SL"
+    incr swapped
   }
 }
-puts "eco: $changed nets changed"
-if { $changed == 0 } {
-  error "eco: repair_design changed no net"
-}
 
-puts "eco: [sta::max_slew_violation_count] pins over their slew limit after repair (placement estimates)"
-
-# ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1
-if { ![design_is_routed] } {
-  error "eco: the design has unrouted nets"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+lassign [eco_slew_drivers] count drivers
+puts "eco: $count pins over their slew limit after swapping $swapped cells"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -61,8 +61,9 @@ models of ``make model``.
        had no logic power, and about 2 W/mm2 scaled from a measured ASAP7 figure gives 2.9 to 3.6%.
      - serious
      - M7 straps join the two. The grid is fed at bump sites 50 um apart or closer, and the workload's logic power is
-       included.
-     - sign-off ``grid`` and ``ir`` on the routed database
+       included. At 1.6 um straps on M8 and M9 the drop read 3.1% and 3.9% (run ``ir-grid``), so M8 and M9 went to
+       1.8 um at 6.0 um and M7 to 5.4 um.
+     - sign-off ``grid`` and ``ir`` in run ``full-r1``: 1.81% on the worst rail
    * - 8
      - FS changed from 240 to 200 while a beat with dose 230 was between stages 2 and 7, so 30 units were neither
        spread nor counted.
@@ -108,14 +109,16 @@ models of ``make model``.
        cycle before its write enable, and write a map row to the wrong address.
      - serious
      - Both resets are synchronized in assertion and release, and the synchronized reset is timed as an ordinary path.
-     - sign-off ``crossings`` and ``slack``
+     - sign-off ``crossings`` and ``slack``, both passing in run ``full-r1`` once the shared Gray pointer flop was
+       listed
    * - 16
      - A ``rast_ready`` budget of 288 ps counted from the ``core_clk`` port leaves 18 ps once the tree's insertion
        delay is in.
      - wrong for this plan
      - Port budgets count from the mean clock arrival at the registers, as the chip's clock tree balances the block's
        insertion delay. The integration notes state it.
-     - sign-off ``sdc`` and ``clocks`` (port registers near the mean arrival)
+     - sign-off ``sdc`` and ``clocks`` (port registers near the mean arrival), both passing in run ``full-r1`` with a
+       port skew of 28 ps
    * - 17
      - An AHB write whose address phase comes one cycle after ``hresetn`` rises is accepted on the bus while
        ``brm_csr`` is still in its synchronized reset, and is lost.

@@ -98,3 +98,21 @@ The record of each run is the file of its name.
      - 
      - 
      - drop 1.39% VDD, 1.72% VSS on the chosen grid
+   * - ``full-r1``
+     - ``c48c108`` (flow), ``a805081`` (sign-off configuration and bench)
+     - clean build to GDS, views and a whole sign-off run
+     - +4.9 (SS, sign-off); ``shift`` +554.7
+     - 0
+     - +9.4 (SS), +9.5 (FF)
+     - 0
+     - 0 router markers; drc 0
+     - 64,727 cells, 8,668.9; 11,238 hold buffers
+   * - ``eco-r1``
+     - ``f77ee00`` to ``41955f2``
+     - ECO on ``full-r1``'s database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2 cells swapped to SLVT; slew pins 76 to 75

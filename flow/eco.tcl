@@ -11,13 +11,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 
 # PARASITICS
-# Both corners read the extracted parasitics, as sign-off does.
-set spef $::env(RESULTS_DIR)/eco_start.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# Both corners read the start database's extracted parasitics, as sign-off
+# does. They are not extracted here, because extract_parasitics drops the
+# router's patches from the database that this session writes.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
 }
 set_propagated_clock [all_clocks]
 

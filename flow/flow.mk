@@ -68,6 +68,7 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl
 	mkdir -p $(ECO_DIRS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(FLOW_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_start.spef
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS_ECO) do-6_report

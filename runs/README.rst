@@ -116,3 +116,12 @@ The record of each run is the file of its name.
      - 
      - 
      - 2 cells swapped to SLVT; slew pins 76 to 75
+   * - ``signoff-r1``
+     - ``0ce4d76``, database of ``full-r1`` after ``eco-r1``
+     - whole sign-off run and own checks: ``SIGNOFF OPEN``
+     - +4.9 (SS); ``shift`` +554.7
+     - 0
+     - +9.4 (SS), +9.5 (FF)
+     - 0
+     - 0 router markers; drc 0; lvs pass
+     - 64,727 cells, 8,668.9; slew open at 69 to 75 pins

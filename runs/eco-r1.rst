@@ -31,3 +31,9 @@ The slew on that net comes from its wire, not from its driver: a ``BUFx10`` driv
 routing, which the flow's repair after global routing did not do at a 20% margin. The next run from placement needs
 that net buffered with a fanout limit on the ``scan_en`` tree, or a buffering ECO followed by a whole detailed
 route.
+
+The first database of the threshold swap failed sign-off's lvs (``gds/wires: 14 wires, vias or pins of the database
+are missing from the GDS: on M2 at 122.556 26.577 um, ...``), since the ECO session extracted parasitics before it
+wrote the database, and extraction drops the router's patches. The ECO now reads the SPEF that the final report
+wrote for the start database, which stays valid because no wire changes. Its electrical result, from the same run
+(75 pins at SS, 69 at TT, 74 at FF, worst 0.513 ns at FF), is that of the committed stage.

@@ -14,33 +14,34 @@ the east, eight bank macros in two rows along the north and south edges, and the
 
 ## Targets and results
 
-Figures are from run `full-r1`: a clean `make signoff` of commit `c48c108` (flow) with the sign-off configuration
-and bench of `a805081`, on the slow, typical and fast corners with extracted parasitics. The block is not signed
-off: that run ended in `SIGNOFF FAIL`, with one real miss (slew at the `scan_en` pins of `brm_csr`, listed in
-signoff/pending) and two items since mended in the configuration. Figures that involve an SRAM rest on the
-platform's abstract views, which have one timing view for every corner, and are estimates.
+Figures are from run `signoff-r1`: a whole `signoff run` at commit `0ce4d76` on the database of run `full-r1`
+(a clean `make signoff` from an empty build folder) after the ECO stage, on the slow, typical and fast corners
+with extracted parasitics, and the own checks on it. The verdict is `SIGNOFF OPEN`: 27 checks pass and one item is
+open, slew at the `scan_en` pins of `brm_csr` (signoff/pending), so the block is not signed off. Figures that involve
+an SRAM rest on the platform's abstract views, which have one timing view for every corner, and on the
+specification's macro power, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per shot at 2% defective beams | at most 560 | 514 | `full-r1` (bench) |
-| Latency, capture to pins | at most 22 cycles | 13 | `full-r1` (bench) |
-| Size | about 50,000 instances | 53,776 cells at synthesis (48,692 logic cells); 64,727 cells and 12 macros placed, 11,238 of them hold buffers | `full-r1` |
+| Cycles per shot at 2% defective beams | at most 560 | 514 | `signoff-r1` (bench) |
+| Latency, capture to pins | at most 22 cycles | 13 | `signoff-r1` (bench) |
+| Size | about 50,000 instances | 53,776 cells at synthesis (48,692 logic cells); 64,727 cells and 12 macros placed, 11,238 of them hold buffers | `full-r1`, `signoff-r1` |
 | `NEIGHBOR_TAPS` | 2 to 4, planned 3 | 2 (54,220 / 57,623 / 60,874 cells at 2 / 3 / 4) | `synth-taps` |
 | Outline | 2:1, 54% at start | core 239.76 x 119.88 um, 444 rows, 54.02% at the floorplan; frozen | `full-r1` |
-| Utilization | | 54.3% after placement, 58.2% routed | `full-r1` |
-| SLVT share | at most 32% of cells | 18.3% at synthesis | `full-r1` |
-| Setup, hold, `func` | 0 at SS and FF | SS +4.9 / +9.4 ps, TT +13.7 / +16.8 ps, FF +17.4 / +9.5 ps | `full-r1` |
-| Setup, hold, `shift` | 0 at SS and FF | SS +554.7 / +20.4 ps, FF +729.1 / +9.5 ps | `full-r1` |
-| core_clk insertion, skew | at most 350 ps, 80 ps | 274 ps, 44 ps at SS (sign-off); own script: see runs/full-r1 | `full-r1` |
-| Link data-to-clock skew | within 30 ps, groups within 150 ps | own script on sign-off's parasitics: see runs/full-r1 | `full-r1` |
+| Utilization | | 58.2% routed (cells 30.2%, taps 0.7%, macros 27.4% of the core) | `signoff-r1` (own script) |
+| SLVT share | at most 32% of cells | 10.7% of placed cells | `signoff-r1` (own script) |
+| Setup, hold, `func` (ps) | 0 at every corner | SS +4.9 / +9.4, TT +13.7 / +16.8, FF +17.4 / +9.5 | `signoff-r1` |
+| Setup, hold, `shift` (ps) | 0 at every corner | SS +554.7 / +20.4, TT +667.9 / +21.1, FF +729.1 / +9.5 | `signoff-r1` |
+| core_clk insertion, skew | at most 350 ps and 80 ps at every corner | SS 307.4 / 44.7 ps, TT 234.8 / 39.1 ps, FF 193.9 / 35.6 ps | `signoff-r1` (own script) |
+| Link data-to-clock skew | every wire within 30 ps, group clocks within 150 ps | wires -3.4 to +7.9 ps at SS, -1.1 to +3.3 ps at FF; group clocks within 3.0 ps | `signoff-r1` (own script) |
 | Global route overflow | 0 | 0 on every layer | `full-r1` |
-| Detailed route | no marker | 0 markers; sign-off routing 0 violations | `full-r1` |
-| DRC, LVS | kit deck clean beyond a stock block's classes | drc 0 violations, lvs pass | `full-r1` |
-| Static IR drop | at most 3% per rail | 1.81% worst rail (12.7 mV), 48.7 mW at TT with 28.0 mW of macros | `full-r1` |
-| Slew, capacitance | Liberty limits | capacitance met; slew missed at 76 `SE` pins, up to 0.517 ns against 0.32 ns | `full-r1` |
+| Detailed route | no marker | 0 markers; sign-off routing 0 violations | `full-r1`, `signoff-r1` |
+| DRC, LVS | kit deck clean beyond a stock block's classes | drc 0 violations on 65 of 325 windows, lvs pass | `signoff-r1` |
+| Static IR drop | at most 3% per rail | VDD 1.34% (9.4 mV), VSS 1.81% (12.7 mV); 48.7 mW at TT with 28.0 mW of macros | `signoff-r1` |
+| Slew, capacitance | Liberty limits | capacitance met; slew missed at 69 to 75 `SE` pins, up to 0.513 ns against 0.32 ns (open) | `signoff-r1` |
 | Routing layers | signal on M1 to M7 | `MAX_ROUTING_LAYER` M7, no signal wire above | `full-r1` |
-| Mutants | 85% and 70% | 29 of 30, 19 of 20 | `full-r1` |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `full-r1` |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20 | `signoff-r1` |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `signoff-r1` |
 | Murphi models | pass | message 265,161 states, pipeline 1,773,360 states, both pass | `make model` (`6b1aa0e`) |
 
 ## Status
@@ -56,19 +57,17 @@ Closed:
 - The flow from RTL to GDS with the project's own floorplan, pins, macros, grid, scan, clock tree and views, run
   clean from an empty build folder (`full-r1`).
 - Crossings, equivalence with the synthesized netlist and with the RTL, structure, layout, DRC, LVS, power, IR drop
-  and timing in both modes at every corner pass sign-off on that database.
+  and setup and hold in both modes at every corner pass sign-off on that database (run `signoff-r1`).
 
 Open:
 
-- Slew at 74 to 76 `SE` pins of one `scan_en` net in `brm_csr` (a `BUFx10` driving 101 pins), up to 0.517 ns
+- Slew at 69 to 75 `SE` pins of one `scan_en` net in `brm_csr` (a `BUFx10` driving 101 pins), up to 0.513 ns
   against 0.32 ns at every corner. The ECO stage swaps its drivers to SLVT, which moved one pin; a buffering ECO
-  needs a detailed route of the whole block. See signoff/pending and runs/full-r1.
-- Two items of `full-r1` are mended in the configuration but have not yet passed a whole run: the Gray pointer flop
-  that synthesis shares with `write_pointer[3]` is now listed as a synchronizer source, and two stale pending rows
-  are removed.
+  needs a detailed route of the whole block (runs `eco-r1`, signoff/pending).
 - The locked limits plan 100,000 cells where the requirements plan about 50,000 (signoff/pending).
 - Two mutants survive that no port can show: the round-robin pointer of one bank (the order of writes to different
   rows is not visible) and the trailer-kind term of `clear_all` (only a cut shot's trailer carries the framing flag).
+- The sign-off DRC ran on 65 of the die's 325 windows, as the command draws them.
 - All SRAM timing and power rest on the platform's abstract views and on the specification's macro power, so those
   figures are estimates.
 

@@ -55,3 +55,15 @@ On the final database, with sign-off's parasitics of this run (``make own-checks
    * - ``link_skew``
      - pass: every data wire within -3.4 to +7.9 ps of its group's clock at SS and -1.1 to +3.3 ps at FF (limit
        30 ps); group clocks within 3.0 ps at SS and 1.9 ps at FF (limit 150 ps)
+   * - ``scan_shift``
+     - pass: all 16 chains flushed on the final netlist (lengths 553 to 640, 704 bits checked in each), no error;
+       288 s in Icarus
+   * - ``reset_x``
+     - pass: no control output unknown after reset (Icarus, four-state), 11 s
+   * - ``ir_report``
+     - VDD 1.34% at ``clkleaf_g_bank4_u_bank_u_ram_u_macro_wclk`` (0.6906 V), fed at 26 points on M9; VSS 1.81% at
+       ``clkleaf_g_bank0_u_bank_u_ram_u_macro_wclk`` (12.7 mV), fed at 20 points on M9. The points are the M9
+       straps under each 16 um bump, on bump grids of 50 um per rail, VSS offset half a pitch from VDD
+
+The hand-off views were written in sessions of one corner each: GDS, LEF, Liberty and SPEF at the slow and fast
+corners, the netlist and the SDC of both modes (``build/views/``).

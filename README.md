@@ -40,6 +40,8 @@ specification's macro power, and are estimates.
 | Static IR drop | at most 3% per rail | VDD 1.34% (9.4 mV), VSS 1.81% (12.7 mV); 48.7 mW at TT with 28.0 mW of macros | `signoff-r1` |
 | Slew, capacitance | Liberty limits | capacitance met; slew missed at 69 to 75 `SE` pins, up to 0.513 ns against 0.32 ns (open) | `signoff-r1` |
 | Routing layers | signal on M1 to M7 | `MAX_ROUTING_LAYER` M7, no signal wire above | `full-r1` |
+| Scan shift | every chain on the final netlist | 16 chains of 553 to 640 flops, 0 errors | `signoff-r1` (own script) |
+| Four-state reset | no control output unknown after reset | pass | `signoff-r1` (own script) |
 | Mutants | 85% and 70% | 29 of 30, 19 of 20 | `signoff-r1` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `signoff-r1` |
 | Murphi models | pass | message 265,161 states, pipeline 1,773,360 states, both pass | `make model` (`6b1aa0e`) |

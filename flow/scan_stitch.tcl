@@ -222,6 +222,18 @@ proc scan_tie_remove {net} {
   }
 }
 
+# A port buffer stands at its pin, or at the register it serves while the pins are not placed.
+proc scan_buffer_place {buffer bterm register} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] && [[lindex $pins 0] getPlacementStatus] ne "NONE"} {
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+  } else {
+    $buffer setLocation {*}[$register getLocation]
+  }
+  $buffer setPlacementStatus PLACED
+}
+
 proc scan_out_connect {block port source flavor} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -249,14 +261,7 @@ proc scan_out_connect {block port source flavor} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavor]
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
     [$buffer findITerm Y] connect $net
-    set pins [$bterm getBPins]
-    if {[llength $pins] && [[lindex $pins 0] getPlacementStatus] ne "NONE"} {
-      set box [[lindex $pins 0] getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-    } else {
-      $buffer setLocation {*}[[$source getInst] getLocation]
-    }
-    $buffer setPlacementStatus PLACED
+    scan_buffer_place $buffer $bterm [$source getInst]
   }
   [$buffer findITerm A] connect [$source getNet]
 }
@@ -278,14 +283,7 @@ proc scan_in_connect {block port first flavor} {
     [$buffer findITerm A] connect $net
     set output [odb::dbNet_create $block "scan_in_net_$index"]
     [$buffer findITerm Y] connect $output
-    set pins [$bterm getBPins]
-    if {[llength $pins] && [[lindex $pins 0] getPlacementStatus] ne "NONE"} {
-      set box [[lindex $pins 0] getBBox]
-      $buffer setLocation [$box xMin] [$box yMin]
-    } else {
-      $buffer setLocation {*}[$first getLocation]
-    }
-    $buffer setPlacementStatus PLACED
+    scan_buffer_place $buffer $bterm $first
   }
   return [[$buffer findITerm Y] getNet]
 }

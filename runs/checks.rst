@@ -38,6 +38,12 @@ Each of the project's own checks was run once on a bad input, to show that it fa
    * - ``scripts/reset_x.sh``
      - a copy of the RTL in which the reset of the link's divider flop is replaced by a hold
      - ``blk_clk`` goes X from 42.8 ns, exit 1
+   * - ``scripts/ir_report.py``
+     - the sign-off run ``signoff-t2-rest``, whose ir check used the feed points of the grid before ``ir-grid``
+     - ``ir_report: FAIL: the run fed VDD at 12 points, the configuration lists 26``, exit 1
+   * - ``scripts/ir_report.py``
+     - a sign-off run without the ir check (``signoff-t2-rest``'s logic group)
+     - ``ir_report: FAIL: .../report.json has no ir check with items``, exit 1
    * - ``scripts/bench_taps.sh``
      - a copy of the project whose ``design.json`` lists one run, ``+test=no_such_test``
      - ``taps 3 +test=no_such_test: FAIL (BENCH FAIL no_such_test: 1 errors)``

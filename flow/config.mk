@@ -59,7 +59,7 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 
 # CLOCK TREE
@@ -72,10 +72,11 @@ export TREE_SDC_FILE          = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired 20 ps beyond the constraint, for the fast corner and for
-# the extracted parasitics that replace the estimates: at 10 ps, run route-t2
-# kept 0.09 ps at the fast corner after extraction.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired 10 ps beyond the constraint everywhere, and 20 ps at the
+# SRAM inputs (cts_post.tcl). With 10 ps everywhere, run signoff-t2 kept every
+# endpoint above +0.09 ps after extraction, the least at the bank write data.
+# A flat 20 ps (full-r1) put a buffer on nearly every scan path.
+export HOLD_SLACK_MARGIN = 10
 
 # Slew is repaired 20% inside Liberty's limit: in run signoff-t2 a BUFx24
 # driving 83 scan enable pins across the solver read 0.33 to 0.35 ns after
@@ -83,6 +84,10 @@ export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # ROUTING
+# fanout_report.tcl lists the high-fanout nets on the global-route parasitics
+# and stops the flow on one near its slew limit.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fanout_report.tcl
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -94,6 +99,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_post.tcl
 FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/scan_replace.tcl
-$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/fanout_tree.tcl
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

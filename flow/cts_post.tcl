@@ -161,6 +161,16 @@ set_propagated_clock [all_clocks]
 # link data to match. The link pins are left out of the flow's repair and
 # judged one corner at a time, as sign-off does.
 set_false_path -to [get_ports blk_d*]
+
+# SRAM HOLD MARGIN
+# Paths into the SRAMs lost most between the flow's estimate and extraction at the fast corner (bank write data at
+# +0.09 ps in signoff-t2, repaired at 10 ps), so the flow gives their clock pins 10 ps more hold uncertainty than
+# the constraints. Sign-off reads the constraints as they are.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "name =~ *clk"]
+if { [llength $macro_clock_pins] != 20 } {
+  utl::error FLW 714 "[llength $macro_clock_pins] SRAM clock pins found, not 20"
+}
+set_clock_uncertainty -hold 20 $macro_clock_pins
 estimate_parasitics -placement
 
 report_clock_skew

@@ -55,11 +55,9 @@ proc eco_slew_drivers { } {
 
 lassign [eco_slew_drivers] count drivers
 puts "eco: $count pins over their slew limit before the swap, [llength $drivers] drivers"
-if { $count == 0 } {
-  error "eco: no pin misses its slew limit, so there is nothing to swap"
-}
 
 # SWAP
+# With no pin over its limit the database passes through unchanged.
 set swapped 0
 foreach name $drivers {
   set inst [get_cells $name]

@@ -42,6 +42,7 @@ reset-x:
 
 include flow/flow.mk
 include scripts/own.mk
+include scripts/views.mk
 
 # LAYOUT CHECKS
 early: place macro-views

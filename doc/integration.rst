@@ -1,23 +1,198 @@
 Integration notes
 =================
 
-These notes are for the chip that places 16 slices. The ports and registers are in the interface note, and the
-pipeline and clocking in the plan.
+``brm_slice`` is handed to chip integration as one hard block, and each data-path ASIC places 16 of them. These notes
+give what the chip needs to place, clock, power and test a slice. The ports and registers are in the interface note,
+and the pipeline, floorplan and derivations in the plan.
 
-Clocks and budgets
-------------------
+The figures come from run ``signoff-r1``, a whole sign-off on the database of run ``full-r1`` after the ECO of run
+``eco-r1``, unless a row names another run. Its verdict is ``SIGNOFF OPEN``, so the block is not signed off. The one
+open item is the slew at the ``scan_en`` pins of ``brm_csr`` (see Test). A later closure run will replace these
+figures.
 
-- ``core_clk`` comes from the chip PLL at 1.12 GHz and ``hclk`` from the fabric at 250 MHz, with no phase relation.
-  ``hclk`` must not be faster than half of ``core_clk``, because the link session assumes that a two-cycle pulse of
-  ``hclk`` is seen in the core domain.
-- The port budgets (580 ps on the ``rast_*`` ports, 1.8 ns on the ``ahb_*`` ports) count from the mean clock arrival
-  at the block's registers, not from the ``core_clk`` pin. The chip's clock tree must deliver ``core_clk`` to the
-  rasterizer and to the slice so that their registers are balanced, which means that it drives the slice's clock pin
-  earlier by the slice's insertion delay (the figure is in the README).
-- The blanker link is source synchronous. Each group's data change within 30 ps of its forwarded clock edge at the
-  pins, at both corners, and the four clocks lie within 150 ps of one another. The driver board recenters each group
-  with a fixed delay. The forwarded clocks stop when no word is sent, so the receiver must not use them as free-running
-  clocks.
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/views/``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``brm_slice.gds``
+     - Layout of the final database. The 12 SRAM macros are empty cells, because the platform has no layout for
+       them, so the chip must merge the SRAM layouts
+   * - Abstract
+     - ``brm_slice.lef``
+     - Outline, pins and obstructions over every layer that the block uses, supply pins on M9
+   * - Liberty
+     - ``brm_slice_slow.lib``, ``brm_slice_fast.lib``
+     - Timing model at SS (0.63 V, 100 C) and at FF (0.77 V), in functional mode with ``scan_en`` low
+   * - Netlist
+     - ``brm_slice.v``
+     - Final netlist with the scan chains
+   * - SPEF
+     - ``brm_slice_slow.spef``, ``brm_slice_fast.spef``
+     - Parasitics extracted from the final database
+   * - SDC
+     - ``brm_slice.sdc``, ``brm_slice_shift.sdc``
+     - The block's constraints of modes ``func`` and ``shift``
+
+``make views`` first needs the ECO database (``make eco``), and from a clean checkout that is the whole flow. Run
+``full-r1`` took 2 h 17 min to GDS. ``flow/views.tcl`` then runs once for each corner, in a session of its own,
+because with both corners loaded every Liberty view would get the slow corner's clock-to-output. Each session
+extracts the parasitics and writes that corner's SPEF, reads the functional constraints without their driving cells,
+sets the source latency to zero so that the clock's insertion delay is carried in the arcs, and writes the timing
+model and the abstract. The netlist and GDS are then copied from the ECO variant and the SDC files from
+``constraints/``.
+
+Points to note:
+
+- The two SPEF files of run ``signoff-r1`` differ only in their date line, because the platform has one set of
+  extraction rules.
+- The SDC files source the sign-off installation's ``sdc.tcl``, which measures the mean clock arrival at the block's
+  registers (see Port budgets). They describe the block alone, and the chip's constraints must restate the budgets
+  against the chip's clocks.
+- In the Liberty models of run ``signoff-r1`` the data pins ``blk_dg`` have arcs from ``core_clk``, but each
+  ``blk_clkg`` pin has arcs that refer to the pin itself, because the forwarded clocks were generated clocks on those
+  ports when the models were written. The top must create ``fclk0`` to ``fclk3`` on the instance's ``blk_clkg``
+  pins, as the block's SDC does on its ports. The data-to-clock relation at the pins is given by the skew table
+  below.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Direction
+     - Clock
+   * - ``core_clk``
+     - south, near the middle
+     - in
+     - 1.12 GHz from the chip PLL
+   * - ``hclk``
+     - north, in the middle of the AHB group
+     - in
+     - 250 MHz from the fabric, asynchronous to ``core_clk``
+   * - ``blk_clk0`` to ``blk_clk3``
+     - east, in the middle of each lane group
+     - out
+     - forwarded clock, ``core_clk`` divided by two, stopped while no word is sent
+
+``hclk`` must not be faster than half of ``core_clk``, because the link session assumes that a two-cycle pulse of
+``hclk`` is seen in the core domain.
+
+The chip balances its ``core_clk`` tree against the slice's insertion delay. The own check ``clock_tree`` measured it
+over the 8,326 ``core_clk`` registers with sign-off's extracted parasitics and nominal delays. The SRAM clock pins are
+not among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Longest insertion delay (ps)
+     - Skew (ps)
+     - Run
+   * - SS
+     - 307.4
+     - 44.7
+     - ``signoff-r1``
+   * - TT
+     - 234.8
+     - 39.1
+     - ``signoff-r1``
+   * - FF
+     - 193.9
+     - 35.6
+     - ``signoff-r1``
+
+The port budgets count from the mean clock arrival at the block's registers, not from the ``core_clk`` pin.
+Sign-off's clocks check gives that mean as 274 ps at SS (run ``signoff-r1``). The chip's tree must therefore reach the
+slice's ``core_clk`` pin earlier than it reaches the rasterizer's registers, by the slice's mean arrival at each
+corner. The Liberty
+models carry the insertion delay in their arcs, including minimum and maximum clock tree path arcs on ``core_clk``
+and ``hclk``.
+
+Port budgets
+------------
+
+The budgets are set in ``constraints/func.sdc`` and ``constraints/shift.sdc``. Each counts from the clock arrival at
+the block's register nearest the mean arrival of its clock, at every corner (the SDC names that register as the
+reference pin). Delays are in ps, as maximum and minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``rast_valid``, ``rast_dose``, ``rast_tag``, ``rast_last``
+     - west
+     - ``core_clk``
+     - 580, 0
+     - 
+   * - ``rast_ready``
+     - west
+     - ``core_clk``
+     - 
+     - 580, 0
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
+       ``ahb_hwdata``, ``ahb_hready``
+     - north
+     - ``hclk``
+     - 1800, 0
+     - 
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``ahb_irq``
+     - north
+     - ``hclk``
+     - 
+     - 1800, 0
+   * - ``blk_dg[7:0]``
+     - east
+     - ``fclkg`` at the ``blk_clkg`` pin, both edges
+     - 
+     - -30, +30
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - south
+     - ``core_clk``
+     - 446, 0 in ``func``; 2000, 0 in ``shift``
+     - 446, 0 in ``func``; 2000, 0 in ``shift``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - south
+     - ``hclk``
+     - 2000, 0
+     - 2000, 0
+
+- Clock uncertainty is 25 ps for setup and 10 ps for hold on ``core_clk``, 100 ps and 10 ps on ``hclk``, and 1 ps on
+  the forwarded clocks.
+- ``core_rst_n`` and ``hresetn`` are bounded to 890 ps without clock latency and have no hold check.
+- The constraints drive every input with ``BUFx4_ASAP7_75t_L`` and load ``rast_ready``, the AHB outputs and
+  ``scan_out`` with 4 fF and the ``blk_*`` pins with 10 fF.
+- In ``shift`` the functional ports keep their budgets, and the ``blk_*`` pins are plain ``core_clk`` outputs with
+  2000 ps.
+
+Blanker link
+------------
+
+The blanker link is source synchronous. Each group's data change within 30 ps of its forwarded clock edge at the
+pins, at SS and at FF, and the four clocks lie within 150 ps of one another. The driver board recenters each group
+with a fixed delay. Group 0 is the northmost, and each group's nine pins stand together with the clock in the middle.
+
+The receiver must take a word at both edges of ``blk_clkg``. The forwarded clocks stop while no word is sent, so the
+receiver must not use them as free-running clocks. Every shot has an even number of words, so the clocks are low
+between shots.
+
+The data-to-clock skew of each group at SS and FF, from sign-off's extracted parasitics, is given in the table below.
+
+.. include:: link_skew.rst
 
 Resets
 ------
@@ -33,19 +208,135 @@ Bring-up
 --------
 
 1. Release both resets and wait until ``STATUS[0]`` reads 1 (core link open).
-2. Write the defect map, all 4,096 records, in rows of four records in order. The map RAM is not cleared by a reset.
+2. Write the defect map, all 4,096 records, in rows of four records in order, as the interface note describes, and
+   wait until ``STATUS[2]`` reads 0. The map RAM is not cleared by a reset.
 3. Write ``FULL_SCALE`` and the weights, then ``CTRL.enable``.
 4. Start the rasterizer.
 
-A map or configuration written while shots run takes effect as the interface note says. Rewrite the map after power-up
-and after any event that may have corrupted it; a record with bad parity is handled as a dead beam and counted.
+A map or configuration written while shots run takes effect as the interface note says. Rewrite the map after
+power-up and after any event that may have corrupted it. A record with bad parity is handled as a dead beam and
+counted.
 
 Test
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks run at 100 MHz, and the 16 chains run from
-``scan_in[k]`` to ``scan_out[k]``. ``test_mode`` bypasses both reset synchronizers and enables every clock gate.
-The tester holds ``core_rst_n`` and ``hresetn`` high while it shifts: with ``test_mode`` high a reset pin reaches
-the reset terms of the registers and ``ahb_hreadyout`` with no synchronizer, so a reset pulse during a shift is
-not timed. The shift constraints hold both pins at 1 by case analysis; the functional constraints time them.
-Each ``scan_in`` pin drives one buffer beside it, and each ``scan_out`` pin is driven by one.
+The block has full scan with 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``core_clk``
+registers in strips from west to east, and chain 15 holds the ``hclk`` registers. The lengths below are from the own
+check ``scan_shift`` on the final netlist. A chain marked inverted gives the complement of the bits shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Inverted
+     - Run
+   * - 0
+     - ``core_clk``
+     - 558
+     - no
+     - ``signoff-r1``
+   * - 1
+     - ``core_clk``
+     - 555
+     - yes
+     - ``signoff-r1``
+   * - 2 to 4, 6 to 13
+     - ``core_clk``
+     - 553 each
+     - yes
+     - ``signoff-r1``
+   * - 5
+     - ``core_clk``
+     - 554
+     - no
+     - ``signoff-r1``
+   * - 14
+     - ``core_clk``
+     - 576
+     - no
+     - ``signoff-r1``
+   * - 15
+     - ``hclk``
+     - 640
+     - no
+     - ``signoff-r1``
+
+Together the chains hold 8,966 flops, the register count of sign-off's structure check in the same run.
+
+Shift protocol:
+
+1. Hold ``core_rst_n`` and ``hresetn`` high. With ``test_mode`` high a reset pin reaches the reset terms of the
+   registers and ``ahb_hreadyout`` with no synchronizer, so a reset pulse during a shift is not timed.
+2. Set ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses both reset synchronizers and opens every clock gate.
+3. Clock ``core_clk`` and ``hclk`` at 100 MHz at most, with the budgets of the table above. A bit shifted into
+   ``scan_in[k]`` appears on ``scan_out[k]`` after as many clocks as the chain is long. The longest chain sets a load
+   at 640 clocks, 6.4 us at 100 MHz.
+4. Capture with ``scan_en`` low and ``test_mode`` high.
+
+The shift constraints hold both reset pins at 1 by case analysis, and the functional constraints time them. Neither
+mode times a capture cycle. Each ``scan_in`` pin drives one buffer beside it, and each ``scan_out`` pin is driven by
+one. No test patterns are delivered. The chains were checked by shifting 704 bits through each of them on the final
+netlist, with no error (run ``signoff-r1``).
+
+The slew at 69 to 75 ``SE`` pins of one ``scan_en`` net in ``brm_csr`` is up to 0.513 ns against the 0.32 ns limit
+at every corner in both modes (run ``signoff-r1``). It is the open item of the sign-off.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid, which run north to south over the whole
+core. The chip connects to them from above.
+
+The IR figure assumes the chip's bumps at 50 um per rail, with 16 um pads. ``VDD`` bumps sit at x = 25 + 50i and
+y = 25 + 50j um from the die's lower-left corner, and ``VSS`` bumps half a pitch away in both directions, at
+x = 50 + 50i and y = 50 + 50j um. Each bump feeds every M9 strap of its rail under its pad, which gives 26 feed
+points on ``VDD`` and 20 on ``VSS`` (``[power.sources]`` of the sign-off configuration, written by
+``scripts/bump_sources.tcl``). Bumps that lie elsewhere or farther apart void the figure, and the analysis must then
+be repeated with the chip's bump sites.
+
+The specification's limit of 3% per rail is the block's share of the chip's static drop. It counts from the feed
+points down to the cells, so the drop in the bumps, the package and the chip's own grid above the block adds to it and
+needs a share of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at TT on the sustained workload
+     - 48.7 mW, of which 28.0 mW are the SRAMs
+     - ``signoff-r1``
+   * - Static drop, ``VDD``
+     - 1.34% (9.39 mV)
+     - ``signoff-r1``
+   * - Static drop, ``VSS``
+     - 1.81% (12.7 mV)
+     - ``signoff-r1``
+
+Estimates
+---------
+
+The SRAMs are the platform's abstract macros. They have one timing view for every corner, a stand-in power model and
+no layout. What rests on them is an estimate:
+
+- setup and hold of every path into or out of an SRAM, at every corner, and the Liberty arcs that pass through one,
+- the hold buffers in front of the SRAM inputs, which are sized from the same view,
+- the insertion delay and skew at the SRAM clock pins,
+- the SRAM power, taken as the specification's 3.0 mW per lookup macro and 2.0 mW per bank, and with it the block's
+  power and IR drop,
+- DRC and LVS around the SRAMs, which check spacing to their abstract metal and compare their pins only.
+
+Because the timing view is the same at every corner, the constraints derate the SRAMs by 10% in place of 5%.
+
+DRC coverage
+------------
+
+Sign-off ran the flow's KLayout deck on 65 of the die's 325 windows of 10 um (25 x 13 windows over 248.40 x
+124.20 um). On a die of this size the command checks a fifth of the windows, which is more than its minimum of 36,
+and draws them itself. Those windows had no violation, and 91,922 markers in 17 rules that stock blocks break
+too were not judged (run ``signoff-r1``). The other 260 windows have not been checked by the deck. The router's
+check covered the whole die against the technology LEF's rules with no violation, and lvs traced every wire and via
+to the cells' pins. The chip's DRC must therefore cover the block in full.

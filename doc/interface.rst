@@ -138,7 +138,7 @@ both high.
 Defect record
 -------------
 
-Each beam has a 32-bit record in the defect map.
+Each beam has a 32-bit record in the defect map. The map is written over AHB and cannot be read back.
 
 .. list-table::
    :header-rows: 1
@@ -151,33 +151,38 @@ Each beam has a 32-bit record in the defect map.
      - 0 good, 1 repaired, 2 dead, 3 reserved (handled as dead)
    * - 13:2
      - ``spare``
-     - Spare beam that takes this beam's dose, for a repaired beam
+     - Beam that takes this beam's dose, for a repaired beam. Zero for any other state
    * - 14
      - ``offset``
-     - Shot offset of the spare's dose: 0 the same shot, 1 the next shot
+     - Shot of the spare's dose, for a repaired beam: 0 the same shot, 1 the next shot. Zero for any other state
    * - 30:15
      - reserved
      - Written as zero
    * - 31
      - ``parity``
-     - Even parity: the XOR of all 32 bits is 0
+     - XOR of bits 30:0, so that the XOR of all 32 bits is 0
 
-A record whose 32 bits have odd parity is handled as a dead beam and sets the parity flag of its shot, not the dead
-flag. The all-zero record is a good beam.
+The slice decodes ``state``, ``spare`` and ``offset`` from their bits alone and reads the reserved bits only through
+the parity check. ``spare`` and ``offset`` are used only when ``state`` is 1. A record whose 32 bits have odd parity
+is handled as a dead beam and sets the parity flag of its shot, not the dead flag. The all-zero record is a good
+beam. The map RAM is neither cleared nor loaded by a reset, so every record must be written after power-up.
 
 Map rules
 ~~~~~~~~~
 
-A map must keep three rules. The reference model checks every map against them.
+A map must keep three rules. The slice does not check them when the map is written, so the tool that writes the map
+must, and the reference model checks every map that it is given against the same rules.
 
 1. A spare is a good beam.
 2. A spare serves at most one repaired beam.
 3. Within one beat, the spares of the repaired lanes lie in different banks, or in one row of one bank with one
    offset. The bank of spare ``s`` is ``s[5:3]`` and its row is ``s[11:6]``.
 
-A map that breaks rule 3 still works, with conflict stalls (see below). A map that breaks rule 1 or 2 loses dose. A
-spare that is not good when its pending dose is drained sets the not-good flag. Two pending doses for one spare in one
-shot leave only the later write, and no flag is set, because the slice keeps no per-beam occupancy.
+A map that breaks rule 3 still works, with conflict stalls (see Where requests meet). A map that breaks rule 1 or 2
+loses dose. A spare that is not good when its pending dose is drained sets the not-good flag. Two pending doses for
+one spare in one shot leave only the later write, and no flag is set, because the slice keeps no per-beam occupancy.
+A repaired beam whose spare is late (see Lateness) also loses its dose, so the tool should give a spare with offset 0
+a later beat than its repaired beam.
 
 Lateness
 ~~~~~~~~
@@ -185,6 +190,87 @@ Lateness
 A repaired beam in beat ``b`` with offset 0 whose spare lies in beat ``spare[11:3] <= b`` is late: its dose is dropped
 and the late flag is set in the trailer of the shot. A spare one beat or more ahead in the same shot, or any spare with
 offset 1, is never late. The derivation is in the plan.
+
+Map load
+~~~~~~~~
+
+The record of beam ``n`` is written to ``0x4000 + 4n``. The lookup macros hold four records to a row: beam ``n`` sits
+in macro ``{n[11], n[2]}``, row ``n[10:3]``, bits ``32p+31:32p`` with ``p = n[1:0]``. A row is written to its macro
+only when its last record is written, so the map is loaded in rows of four.
+
+- Write beams ``4k`` to ``4k+3`` in that order. The write of the fourth record (``n[1:0] = 3``) writes the row, with
+  positions 0, 1 and 2 taken from the last records written to those positions, from whatever row they came. A single
+  record is changed by writing its whole row again.
+- Every write is taken as one 32-bit word at its address. ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are not
+  used, so single transfers and incrementing bursts load the same records.
+- A write is taken with no wait state while the map FIFO (eight records) has room, and with wait states while it is
+  full. A whole map is 4,096 writes, at least 4,096 ``hclk`` cycles (16.4 us at 250 MHz).
+- While the core link is not open (``STATUS[0]`` reads 0, as during a core reset), a map write ends with an ERROR
+  response and is dropped.
+- ``STATUS[2]`` reads 1 while written records still wait in the map FIFO.
+- Write the map with ``CTRL.enable`` low, since records already read ahead keep their old value (see Where requests
+  meet). After a pause with enable low the lookup starts again at beat 0, so it reads the new map.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Beam 1234 is defective, and its spare is beam 1298, one grid row below it, in the same shot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Beam 1234 (repaired)
+     - Beam 1298 (spare)
+   * - Grid row, column
+     - 19, 18
+     - 20, 18
+   * - Beat, lane
+     - 154, 2
+     - 162, 2
+   * - Record
+     - ``0x80001449``
+     - ``0x00000000`` (good)
+   * - AHB address
+     - ``0x5348``, third write of the row ``0x5340`` to ``0x534C``
+     - ``0x5448``
+   * - Lookup macro, row, bits
+     - 0, 154, 95:64
+     - 0, 162, 95:64
+
+The record of beam 1234 splits into these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31
+     - ``parity``
+     - 1, because bits 30:0 (``0x00001449``) hold five ones
+   * - 30:15
+     - reserved
+     - 0
+   * - 14
+     - ``offset``
+     - 0, the same shot
+   * - 13:2
+     - ``spare``
+     - ``0x512`` (1298)
+   * - 1:0
+     - ``state``
+     - 1, repaired
+
+The spare's beat (162) is eight beats after the repaired beam's (154), so the request is not late. It goes to bank
+``1298[5:3] = 2``, byte ``1298[2:0] = 2``, row 20 of the shot's parity. The map keeps rule 1 because beam 1298 is
+good, rule 2 if no other repaired beam names 1298, and rule 3 if no other repaired lane of beat 154 asks bank 2 for
+another row or offset.
+
+With ``FS`` 240, a dose of 200 on beam 1234 and 0 on beam 1298, and no dose above ``FS`` among their neighbours, beam
+1234 sends level 0 in word 155 of the shot (the header is word 0). Beam 1298 receives the pending dose 200 and sends
+``min(15, floor((200 + 8) / 16)) = 13`` in bits 11:8 of word 163, which is ``blk_d1[3:0] = 0xD``. With offset 1 the
+record is ``0x00005449`` (bit 14 set, parity 0), and the dose reaches beam 1298 in the next shot.
 
 Dose processing
 ---------------
@@ -335,14 +421,6 @@ Configuration
 core. The core takes the set it has received at the first beat of the next shot, so one shot never mixes two settings.
 ``CTRL.enable`` is taken between shots: with enable low the input finishes the shot in progress and then holds
 ``rast_ready`` low.
-
-Map load
-~~~~~~~~
-
-The map is written in rows of four records, beams ``4k`` to ``4k+3``, in that order. The write of the fourth record
-(``n[1:0] = 3``) writes the row with the last records written to positions 0, 1 and 2. A map write is taken with no
-wait state while the map FIFO (eight records) has room, and with wait states while it is full. A map write while the
-core link is not open ends with an ERROR response and is dropped.
 
 Where requests meet
 -------------------

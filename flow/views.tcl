@@ -39,6 +39,14 @@ close $constraints
 read_sdc $views/${name}_model_$view_corner.sdc
 file delete $views/${name}_model_$view_corner.sdc
 
+# FORWARDED CLOCKS
+# A generated clock on a blk_clk port makes that port a clock source, and the
+# model would give it an arc from itself instead of from core_clk. The
+# forwarded clocks are taken out, with their output delays, so that each
+# blk_clk pin gets a core_clk arc like its data pins. The top creates fclk0 to
+# fclk3 on the instance's pins, as the SDC does on the ports.
+delete_generated_clock [get_clocks fclk*]
+
 # TIMING MODEL
 # The model carries the clock's insertion delay in its arcs, not as a
 # source latency.

@@ -1,0 +1,25 @@
+# HAND-OFF VIEW CHECKS
+# Each corner's Liberty model is read in a session of its own, at a small top that the check writes, and held to
+# doc/link_skew.rst. The same sessions check the LEF's pin sides and obstructions.
+VIEWS_DIR       ?= $(abspath build/views)
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+
+.PHONY: check-views link-skew-table
+
+check-views:
+	@status=0; \
+	for corner in SS FF; do \
+		CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) \
+			sta -no_init -no_splash -exit scripts/liberty_check.tcl || status=1; \
+	done; \
+	exit $$status
+
+# SKEW TABLE
+# doc/link_skew.rst from the figures that link-skew leaves in SKEW_DIR. RUN_NAME names the run in runs/README.rst
+# whose database and parasitics were timed.
+SKEW_DIR   ?= $(BUILD)/link_skew
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+
+link-skew-table: link-skew
+	SKEW_TABLE=doc/link_skew.rst SKEW_DIR=$(SKEW_DIR) RUN_NAME=$(RUN_NAME) RUN_COMMIT=$(RUN_COMMIT) \
+		tclsh scripts/link_skew.tcl

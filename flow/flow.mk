@@ -39,6 +39,22 @@ floorplan:
 place:
 	$(ORFS) place
 
+# GLOBAL PLACEMENT
+# CI stops here, and its layout checks read a legalized copy. The global
+# placer leaves cells off the rows and inside the macro halos, and its repair
+# buffers join the supply nets only after detailed placement (connect.tcl).
+GP_ODB       = $(FLOW_RESULTS)/3_3_place_gp.odb
+GP_LEGAL_ODB = $(FLOW_RESULTS)/3_3_place_gp_legal.odb
+
+.PHONY: place-gp place-gp-legal
+
+place-gp:
+	$(ORFS) 3_3_place_gp
+
+place-gp-legal: place-gp
+	printf '%s\n' 'read_db $(GP_ODB)' global_connect detailed_placement 'write_db $(GP_LEGAL_ODB)' | \
+		openroad -no_init -no_splash -threads 4 -exit /dev/stdin
+
 cts:
 	$(ORFS) cts
 

@@ -1,4 +1,4 @@
-# Slew repair on the routed database, as an ECO stage of its own variant. The
+# Slew and hold repair on the routed database, as an ECO stage of its own variant. The
 # start database and its constraints are copied into this variant as
 # eco_start.odb and eco_start.sdc; the result is 6_1_fill.odb for the stock
 # final report and GDS steps.
@@ -71,6 +71,12 @@ foreach name $drivers {
 
 lassign [eco_slew_drivers] count drivers
 puts "eco: $count pins over their slew limit after swapping $swapped cells"
+
+# HOLD
+source $::env(FLOW_SCRIPTS)/eco_hold.tcl
+puts "eco: [eco_hold_repair] cells swapped for hold"
+report_worst_slack -min
+report_worst_slack -max
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

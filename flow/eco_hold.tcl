@@ -1,0 +1,84 @@
+# HOLD BY THRESHOLD SWAP
+# A hold miss left after extraction is mended without new wires: cells on the missing path are swapped to a
+# slower flavour of the same footprint (SL to L, L to R), from the endpoint backwards to the launching register,
+# while the cell keeps eco_setup_reserve of setup slack. The clock tree is left alone.
+set ::eco_setup_reserve 25.0
+set ::eco_hold_target 2.0
+
+proc eco_hold_paths { } {
+  return [find_timing_paths -path_delay min -slack_max $::eco_hold_target -group_path_count 500 \
+    -endpoint_path_count 1]
+}
+
+proc eco_slower_master { master } {
+  if { [regexp {^(.*_ASAP7_75t_)SL$} $master -> stem] } {
+    return ${stem}L
+  }
+  if { [regexp {^(.*_ASAP7_75t_)L$} $master -> stem] } {
+    return ${stem}R
+  }
+  return ""
+}
+
+proc eco_hold_repair { } {
+  set swapped 0
+  for { set round 0 } { $round < 6 } { incr round } {
+    set paths [eco_hold_paths]
+    puts "eco: round $round, [llength $paths] hold endpoints under $::eco_hold_target ps"
+    foreach path_end [lrange $paths 0 4] {
+      puts "eco:   [get_full_name [[$path_end path] pin]] [sta::format_time [$path_end slack] 2] ps"
+    }
+
+    # The paths are read in full first: a slack query or a swap invalidates them. A path whose input delay
+    # counts from a register's clock arrival starts with the clock tree, so only the cells after its launch
+    # point, a port or a register, are taken.
+    set pin_lists {}
+    foreach path_end $paths {
+      set outputs {}
+      # The path lists its pins from the endpoint back.
+      foreach pin [lreverse [[$path_end path] pins]] {
+        set pin_name [get_full_name $pin]
+        if { [string first / $pin_name] < 0 } {
+          set outputs {}
+        } elseif { [get_property $pin direction] eq "output" } {
+          if { [regexp {^(SDF|DFF|DHL|DLL)} [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]] } {
+            set outputs [list $pin_name]
+          } else {
+            lappend outputs $pin_name
+          }
+        }
+      }
+      lappend pin_lists [lreverse $outputs]
+    }
+
+    set swaps {}
+    foreach outputs $pin_lists {
+      foreach pin_name $outputs {
+        # The names carry bus indices in brackets, which a pattern would read as a set.
+        set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+        set inst [get_cells -of_objects $pin]
+        set master [get_name [get_lib_cells -of_objects $inst]]
+        if { [regexp {^(DHL|DLL|ICG)} $master] } {
+          continue
+        }
+        set slower [eco_slower_master $master]
+        set setup [get_property $pin slack_max]
+        if { $slower eq "" || $setup eq "INF" || $setup < $::eco_setup_reserve } {
+          continue
+        }
+        dict set swaps [get_full_name $inst] [list $master $slower $setup]
+        break
+      }
+    }
+    if { ![dict size $swaps] } {
+      break
+    }
+    dict for {name swap} $swaps {
+      lassign $swap master slower setup
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $slower
+      puts "eco: hold, $name $master to $slower (setup slack $setup ps)"
+      incr swapped
+    }
+  }
+  return $swapped
+}

@@ -125,3 +125,13 @@ The record of each run is the file of its name.
      - 0
      - 0 router markers; drc 0; lvs pass
      - 64,727 cells, 8,668.9; slew open at 69 to 75 pins
+   * - ``ci-r1``
+     - ``a59e1b1`` with the new ``scripts/check.sh`` (landed as ``0e81a06``)
+     - CI on a clean clone: flow through global placement, early and floorplan checks, mutants and coverage beside it,
+       18 min 48 s, ``check: 7 passed, 0 failed``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

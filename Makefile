@@ -43,6 +43,7 @@ reset-x:
 include flow/flow.mk
 include scripts/own.mk
 include scripts/views.mk
+include scripts/proofs.mk
 
 # LAYOUT CHECKS
 early: place macro-views

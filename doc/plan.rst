@@ -384,6 +384,71 @@ the map with the core disabled.
      - ``test=dead_spare``
      - lanes 0 and 2 of beat 300 with one spare: lane 0's dose is written
 
+Mutants
+-------
+
+In run ``signoff-r1`` the bench caught 29 of the 30 mutants that sign-off drew over the RTL and 19 of the 20 drawn in
+control logic. The two survivors change nothing at the ports, so each has an answer outside sign-off's bench, and
+``make mutant-proofs`` runs both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant in ``signoff-r1``
+     - Why no port shows it
+     - Answer
+     - Target
+   * - 19, ``brm_xbar``: bit 1 of bank 2's round-robin pointer inverted as it is written
+     - The order decides only which row of a bank is written first, and a beat leaves the request registers only
+       once all its rows are written.
+     - bank write order check of the bench
+     - ``make bank-order``
+   * - 92, ``brm_out``: ``x7_kind == KIND_TRAILER`` stuck at 1 in ``clear_all``
+     - Only the trailer slot of a cut shot carries the framing flag, so the term is redundant.
+     - proof that the mutated ``brm_out`` equals the original
+     - ``make clear-all-proof``
+
+Bank write order
+~~~~~~~~~~~~~~~~
+
+The bench checks the crossbar's grants against the round-robin rule of the crossbar section. A probe bound into
+every bank macro reports each write and each drain read. Every grant is one write, and the writes of a beat land
+after the drain of the beat before it and at the latest with its own drain. At each drain the bench rebuilds the
+beat's requests from the map, applies the rule to every bank with a pointer of its own (cleared by a core reset), and
+compares the order of the rows with the writes. Beat 100 of ``test=conflict`` asks bank 2 for four rows. In
+``test=stress`` a single request from lane 3 leaves bank 2's pointer past lane 3 before lanes 1 and 5 ask for two
+rows, and a single request from lane 0 leaves it at lane 1 before lanes 1 and 4 do.
+
+The probes reach inside the design, which sign-off's bench must not do: its design check fails on them (item
+``bench/inside``). They are compiled only where ``BRM_TB_BANK_ORDER`` is defined, which ``scripts/bank_order.sh``
+does for all twelve runs on the RTL, so sign-off still counts mutant 19 as a survivor. We made the mutant by hand in
+a copy of the RTL (``RTL_DIR``), and the script failed in ``test=conflict`` and ``test=stress``. On the RTL every
+run passes.
+
+Trailer kind of ``clear_all``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input sets the framing flag only on the trailer slot of a cut shot, and every later stage register takes a
+slot's kind and flags together, so a valid stage-7 slot with the framing flag is a trailer. The proof shows this
+without a bound.
+
+- The miter (``scripts/clear_all_miter.sv``) drives the original ``brm_out`` and the mutated copy
+  (``tests/cases/clear_all_trailer_kind.patch``) from one instance of the original ``brm_rast_if``, ``brm_solver``
+  and ``brm_xbar``, and asserts that all seven outputs agree in every cycle.
+- Every other input of those units is free: rasterizer, configuration, records and lookup fill, bank read data, test
+  enable and reset. This covers whatever the lookup, the registers and the banks can do. While two slices are in one
+  state, their output stages see equal inputs and give equal outputs, so the slices stay in one state.
+- The front end starts in any state and is reset at the first edge. Both output stages start from zero, because a
+  miter needs one common start, and their registers do not feed ``clear_all``.
+- Clock gates are modelled as the kit cell's latch and gate, and each clock edge is a step of its own.
+- ABC's PDR proves the assertions with an inductive invariant, so no depth needs an argument. A bounded search (ABC
+  ``bmc3``, 32 steps or 16 core cycles) runs beside it to find a short difference sooner. Both must pass, and the
+  target fails on FAIL, UNKNOWN, ERROR or a time-out of 30 minutes.
+
+We saw the proof fail on a mutant that does change the behaviour. ``tests/cases/clear_all_padding_kind.patch``
+compares the kind with padding, and ``make clear-all-proof CLEAR_ALL_PATCH=tests/cases/clear_all_padding_kind.patch``
+finds a cut shot whose trailer clears the banks in the original only, and exits non-zero.
+
 Resets
 ------
 
@@ -459,6 +524,12 @@ on the RTL of the commit that set the value.
 to about 54,000 cells at synthesis. The largest units are the solver's 16 multipliers, the crossbar's byte steering
 from eight lanes to 64 bank bytes, and the lookup's prefetch FIFO of eight beats (2,048 flops).
 
+The specification's limits bound synthesis at 100,000 cells. The bound is set on purpose at twice the estimate,
+because synthesis settings alone move the count by up to half. The size requirement is the estimate of about 50,000
+instances, and the README reports the design against it. With the synthesis settings of commit ``fd1d089``, which map
+the register arrays word by word, the frozen RTL at ``NEIGHBOR_TAPS`` 2, the nearest setting, gives 53,776 cells at
+synthesis (run ``full-r1``).
+
 Floorplan
 ---------
 
@@ -503,13 +574,39 @@ south (eight rows, also a multiple of the M4 pitch, so macro pins flush with the
    * - Die
      - 248.40 x 124.20 um
 
-The outline is fixed at RTL freeze by setting the row count (``FLOORPLAN_ROWS``).
+The target core is (7,666.9 + 7,865.1) / 0.54 = 28,763 um2. At 2:1 its height is the square root of half of that,
+119.92 um or 444.1 rows, so the core is 444 rows (119.88 um) high and 239.76 um wide. Its 28,742 um2 are 54.04%
+full at the floorplan, of which the macros fill 27.4%. The outline is fixed at RTL freeze by setting the row count
+(``FLOORPLAN_ROWS``). Run ``full-r1`` started at 54.02%, and the routed block is 58.2% full (run ``signoff-r1``),
+because the flow adds hold and repair buffers after placement (11,238 hold buffers in run ``full-r1``).
 
 Each macro's pin edge gets a channel sized for five hold buffers per data input and one buffer per output, at half
 density over the macro's height, plus a 1.08 um halo on either side, because every SRAM input needs about 50 ps of
-hold at every corner. This gives 3.888 um between lookup macros (138 inputs, 128 outputs) and 5.616 um between banks
-(144 inputs, 64 outputs). Soft blockages keep global placement out of the channels, so that they take only hold and
-repair buffers. Macros sit flush with the core edges, since rows under 14 um beside a macro get no tap.
+hold at every corner. A hold buffer (``BUFx2``, 0.27 x 0.27 um) takes 0.0729 um2, and the channel is rounded up to
+0.432 um (eight sites).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Inputs, outputs
+     - Buffer band (um)
+     - Channel (um)
+   * - ``fakeram_256x128``, 84 um high
+     - 138, 128
+     - (5 x 138 + 128) x 0.0729 / 42 = 1.42
+     - 2 x 1.08 + 1.42 = 3.58, so 3.888
+   * - ``fakeregfile_128x64``, 33.6 um high
+     - 144, 64
+     - (5 x 144 + 64) x 0.0729 / 16.8 = 3.40
+     - 2 x 1.08 + 3.40 = 5.56, so 5.616
+
+Across the core's 239.76 um, the west strip and the lookup macros take 10.8 + 4 x 16.72 + 3 x 3.888 = 89.34 um, and
+the banks and the east strip 4 x 8.36 + 3 x 5.616 + 10.8 = 61.09 um, which leaves 89.33 um between them for the
+solver and the crossbar. The lookup macros leave 119.88 - 84 = 35.88 um above them for ``brm_csr``, and the bank rows
+leave 119.88 - 2 x 33.6 = 52.68 um between them for the bank logic. Soft blockages keep global placement out of
+the channels, so that they take only hold and repair buffers. Macros sit flush with the core edges, since rows under
+14 um beside a macro get no tap.
 
 Pins sit on every eighth track, on M4 on the west and east edges and on M5 on the north and south edges.
 
@@ -559,8 +656,14 @@ on M9. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 
 arrays break the deck's cut spacing. Each macro's M4 supply pins get their own M5 straps at 2.7 um, tied to the M6
 straps that cross the macro. Signals stay on M2 to M7.
 
+The pitches follow the rows and the bumps. On M5 to M7 a pitch of 5.4 um is 20 rows and holds one strap of each
+rail. On M8 and M9 a pitch of 6.0 um is two straps of 1.8 um with 1.2 um between them, so the mesh covers 60% of both
+layers and a 16 um bump pad spans two or three straps of its rail. Below the mesh the grid takes 20% of M7
+(2 x 0.544 / 5.4), 11% of M6 and 4% of M5 from the signal routing.
+
 For the IR drop we take the sustained workload's logic power plus 3.0 mW per lookup macro and 2.0 mW per bank
-(28 mW of macros). With 20 to 30 mW of logic on a core of 0.0287 mm2 this is 1.7 to 2.0 W/mm2. The grid is fed at
+(28 mW of macros). With 20 to 30 mW of logic on a core of 0.0287 mm2 this is 1.7 to 2.0 W/mm2. Run ``signoff-r1``
+gives 48.7 mW at TT, 20.7 mW of logic and 28.0 mW of macros, or 1.69 W/mm2. The grid is fed at
 bump sites 50 um apart or closer per rail, over the bump's footprint on M9, so that the figure is real.
 
 The first grid had straps of 1.6 um at 10.8 um on M8 and M9 and M7 at 10.8 um. On the routed database of run
@@ -568,16 +671,25 @@ route-t2, with the specification's macro power, it dropped 3.1% on VDD and 3.9% 
 OpenROAD analysis with sign-off's script, resistances and feed points). M7 to M9 have about 0.4 ohm a square, and
 most of the loss was in M8, M9 and their vias near the feed points. M8 and M9 carry no signal, so their straps
 widened to 1.8 um (the rules allow 2.0) at 6.0 um, and M7 went to 5.4 um. With straps of 2.0 um at 6.0 um the same
-analysis read 1.35% on VDD and 1.63% on VSS. The figure that counts is sign-off's ir check on the final run.
+analysis read 1.35% on VDD and 1.63% on VSS. The figure that counts is sign-off's ir check on the final run. In run
+``signoff-r1`` it is 1.34% (9.39 mV) on VDD and 1.81% (12.7 mV) on VSS, against 3% per rail (21 mV at the 0.70 V of
+the typical corner).
 
 Budgets
 -------
 
 - West edge: a ``rast_*`` path has 892.857 - 580 - 25 = 288 ps inside the block before OCV. The budget counts from
   the mean clock arrival at the registers, so the tree's insertion delay is not part of it, and the input and
-  ``rast_ready`` flops sit at the pins.
-- Link: every data transition lies within 30 ps of its group's clock edge at the pins, less 1 ps of clock
-  uncertainty, at SS and at FF. Each group's nine launch flops are one cell type on one clock leaf.
+  ``rast_ready`` flops sit at the pins. Sign-off allows a port register 5% of the period (44.6 ps) away from the
+  mean, which would leave 243 ps. Run ``signoff-r1`` measured 28 ps at SS.
+- Link: a word lasts one core period (892.857 ps) and is marked by one edge of its group's clock. Every data
+  transition lies within 30 ps of that edge at the pins, at SS and at FF, so the receiver sees at least
+  892.857 - 2 x 30 = 833 ps of each word before the board's own spread. The constraints set the window as an output
+  delay of -30 ps (maximum) and +30 ps (minimum) against ``fclkg`` at its pin, compared on the launching core edge,
+  and the 1 ps of clock uncertainty leaves 29 ps on each side. Data and clock share the tree down to the group's
+  leaf, so only the nine launch chains can differ, and they are one cell type each, placed alike beside their pins.
+  The four group clocks must lie within 150 ps of one another. Run ``signoff-r1`` measured -3.4 to +7.9 ps at SS,
+  -1.1 to +3.3 ps at FF and group clocks within 3.0 ps.
 - Stall bound: a beat stays in the request registers for as many cycles as its busiest bank has distinct rows, so
   it stalls for that number less one. Under the map rules no beat stalls, and a whole shot takes 514 cycles against
   560, which leaves 46 cycles for stalls.
@@ -615,6 +727,12 @@ The core_clk tree is built by ``flow/cts.tcl`` and ``flow/cts_post.tcl`` around 
 ``BUFx12`` buffers and clock wires estimated as M5. Insertion delay must stay within 350 ps and skew within 80 ps at
 every corner.
 
+The 80 ps of skew is 9% of the period, on top of the 25 ps of setup uncertainty. The insertion cap bounds what the 5%
+derates cost: a launch and a capture clock path that share nothing of a 350 ps tree lose 0.10 x 350 = 35 ps between
+them, and less where they share a branch. The insertion delay costs no port budget, since the budgets count from the
+mean arrival, but the chip must balance it. Run ``signoff-r1`` measured 307.4 ps of insertion and 44.7 ps of skew at
+SS (own check ``clock_tree``).
+
 - The 20 macro clock pins are taken off ``core_clk`` before the tree is built and hung on the register tree after
   it, each on a copy of the nearest leaf buffer, so that the SRAMs are clocked with their registers rather than on a
   tree of their own, which would cost thousands of hold buffers.
@@ -622,8 +740,10 @@ every corner.
   every other load moved behind a buffer of its own, and the group is clocked from a leaf of its own. All four
   groups hang from one branch, so their clocks lie close together.
 - The tree step's own repair is skipped. The constraints are read again once the tree is built, so that the port
-  budgets count from the measured mean clock arrival, and setup and hold are repaired then, with 20 ps of hold
-  margin for the fast corner (10 ps in run route-t2 left 0.09 ps after extraction).
+  budgets count from the measured mean clock arrival, and setup and hold are repaired then. Hold gets 10 ps of
+  margin, and 20 ps at the SRAM clock pins, because the SRAM paths lost most between the estimate and extraction at
+  the fast corner (0.09 ps left at the bank write data in run ``signoff-t2``). A flat 20 ps put a hold buffer on
+  nearly every scan path in run ``full-r1``.
 
 Clock gates
 ~~~~~~~~~~~

@@ -135,3 +135,12 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``proofs-r1``
+     - RTL of ``af1be63``
+     - ``make mutant-proofs``: clear_all mutant proved equal, bank write order check catches the round-robin mutant
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

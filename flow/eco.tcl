@@ -19,6 +19,12 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
+# The constraints are read again as sign-off reads them, after the parasitics, so that the port budgets count from
+# the mean clock arrival of this database and not of the flow's tree step.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # The drivers of the nets whose loads miss the slew limit, and the drivers
 # ahead of them, whose slow edges they pass on.
 proc eco_slew_drivers { } {

@@ -80,5 +80,34 @@ proc eco_hold_repair { } {
       incr swapped
     }
   }
+  return [expr {$swapped + [eco_hold_registers]}]
+}
+
+# A miss left where no cell on the path can be slowed is tried at its capturing register: the R flavour of SDFHx1
+# has the lower SI hold time at the fast corner. The swap stays only if that endpoint improves.
+proc eco_hold_registers { } {
+  set endpoints {}
+  foreach path_end [eco_hold_paths] {
+    lappend endpoints [get_full_name [[$path_end path] pin]]
+  }
+  set swapped 0
+  foreach name [lsort -unique $endpoints] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set inst [get_cells -of_objects $pin]
+    set original [get_name [get_lib_cells -of_objects $inst]]
+    if { ![regexp {^(SDFH.*_ASAP7_75t_)(L|SL)$} $original -> stem] } {
+      continue
+    }
+    set before [get_property $pin slack_min]
+    replace_cell $inst ${stem}R
+    set after [get_property $pin slack_min]
+    set setup [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+    if { $after > $before && $setup >= $::eco_setup_reserve } {
+      puts "eco: hold, register [get_full_name $inst] $original to ${stem}R, endpoint from [format %.2f $before] to [format %.2f $after] ps"
+      incr swapped
+    } else {
+      replace_cell $inst $original
+    }
+  }
   return $swapped
 }

@@ -60,7 +60,6 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
-export PRE_RESIZE_TCL        = $(FLOW_SCRIPTS)/resize_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect.tcl
 
 # CLOCK TREE
@@ -101,7 +100,6 @@ FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIAN
 $(FLOW_RESULTS_DIR)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FLOW_SCRIPTS)/scan_replace.tcl
 $(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/fanout_tree.tcl
-$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(FLOW_RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

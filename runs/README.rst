@@ -144,3 +144,12 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``closure-r2``
+     - ``d3117c3`` (reverted)
+     - global route; trial of a fanout limit of 32 at placement, not adopted
+     - -0.5 (after the tree's repair)
+     - -2.0
+     - +9.8 (after the tree's repair)
+     - 0
+     - 
+     - 544 more buffers at placement

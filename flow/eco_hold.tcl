@@ -107,7 +107,55 @@ proc eco_hold_registers { } {
       incr swapped
     } else {
       replace_cell $inst $original
+      set after $before
+    }
+    if { $after < $::eco_hold_target } {
+      incr swapped [eco_hold_leaf $inst $pin]
     }
   }
   return $swapped
+}
+
+proc eco_worst { side } {
+  set worst INF
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if { $worst eq "INF" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Last, the clock leaf of the capturing register is tried at SL, which clocks its registers about 2 ps earlier.
+# It stays only if the endpoint improves, every register on the leaf keeps the setup reserve, and no hold in the
+# design gets worse than the worst before.
+proc eco_hold_leaf { inst pin } {
+  set clock_pin [get_pins -of_objects $inst -filter "name == CLK"]
+  set leaf_pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  set leaf [get_cells -of_objects $leaf_pin]
+  set original [get_name [get_lib_cells -of_objects $leaf]]
+  if { ![regexp {^(BUF.*_ASAP7_75t_)(L|R)$} $original -> stem] } {
+    return 0
+  }
+  set before [get_property $pin slack_min]
+  set worst_before [eco_worst min]
+  replace_cell $leaf ${stem}SL
+  set after [get_property $pin slack_min]
+  set setup INF
+  foreach sink [get_pins -of_objects [get_nets -of_objects $leaf_pin] -filter "direction == input"] {
+    foreach data [get_pins -of_objects [get_cells -of_objects $sink] -filter "direction == input && name != CLK"] {
+      set slack [get_property $data slack_max]
+      if { $slack ne "INF" && ($setup eq "INF" || $slack < $setup) } {
+        set setup $slack
+      }
+    }
+  }
+  set worst_after [eco_worst min]
+  if { $after > $before && ($setup eq "INF" || $setup >= $::eco_setup_reserve) && $worst_after >= min($worst_before, $after) } {
+    puts "eco: hold, clock leaf [get_full_name $leaf] $original to ${stem}SL, endpoint from [format %.2f $before] to [format %.2f $after] ps, leaf setup [format %.2f $setup] ps"
+    return 1
+  }
+  replace_cell $leaf $original
+  return 0
 }

@@ -1,17 +1,18 @@
 name,figure,value
 brm_slice,bench_latency_cycles,13
 brm_slice,bench_shot_cycles,514
-brm_slice,cell_area_um2,8668.92
+brm_slice,cell_area_um2,8211.16
 brm_slice,core_area_um2,28742.4
 brm_slice,die_area_um2,30851.3
+brm_slice,die_aspect,2
 brm_slice,excepted_endpoints,996
 brm_slice,exceptions,25
-brm_slice,hold_slack_ns,0.009427
+brm_slice,hold_slack_ns,0.00147
 brm_slice,max_delays_ns,0.89
 brm_slice,multicycles,-1
 brm_slice,period_ns,0.892857
-brm_slice,power_mw,48.6711
-brm_slice,setup_slack_ns,0.00488
+brm_slice,power_mw,48.5866
+brm_slice,setup_slack_ns,0.004224
 brm_slice,synth_cells,53776
 brm_slice,timed_endpoints,39495
-brm_slice,wire_length_um,394303
+brm_slice,wire_length_um,390818

@@ -5,7 +5,8 @@ The first architecture was read against the requirements in three independent pa
 one for limits, errors and mode changes, and one for the budgets. A second reading of the plan later added six cases
 (13 to 18), and the testbench found one more (19). Each finding below gives the failing case, its severity, the fix now in the plan, and the run that covers
 it. Bench runs are named by their plusargs (``test=...``) in the self-checking testbench; model runs are the Murphi
-models of ``make model``.
+models of ``make model``. Every bench run named below passed on the RTL and on both netlists in the sign-off of
+run ``closure-r1`` (its ``bench`` and ``gatesim`` checks), on the database that was signed off.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +64,7 @@ models of ``make model``.
      - M7 straps join the two. The grid is fed at bump sites 50 um apart or closer, and the workload's logic power is
        included. At 1.6 um straps on M8 and M9 the drop read 3.1% and 3.9% (run ``ir-grid``), so M8 and M9 went to
        1.8 um at 6.0 um and M7 to 5.4 um.
-     - sign-off ``grid`` and ``ir`` in run ``full-r1``: 1.81% on the worst rail
+     - sign-off ``grid`` and ``ir`` in run ``closure-r1``: 1.72% on the worst rail
    * - 8
      - FS changed from 240 to 200 while a beat with dose 230 was between stages 2 and 7, so 30 units were neither
        spread nor counted.
@@ -109,7 +110,7 @@ models of ``make model``.
        cycle before its write enable, and write a map row to the wrong address.
      - serious
      - Both resets are synchronized in assertion and release, and the synchronized reset is timed as an ordinary path.
-     - sign-off ``crossings`` and ``slack``, both passing in run ``full-r1`` once the shared Gray pointer flop was
+     - sign-off ``crossings`` and ``slack``, both passing in run ``closure-r1``, with the shared Gray pointer flop
        listed
    * - 16
      - A ``rast_ready`` budget of 288 ps counted from the ``core_clk`` port leaves 18 ps once the tree's insertion
@@ -117,8 +118,8 @@ models of ``make model``.
      - wrong for this plan
      - Port budgets count from the mean clock arrival at the registers, as the chip's clock tree balances the block's
        insertion delay. The integration notes state it.
-     - sign-off ``sdc`` and ``clocks`` (port registers near the mean arrival), both passing in run ``full-r1`` with a
-       port skew of 28 ps
+     - sign-off ``sdc`` and ``clocks`` (port registers near the mean arrival), both passing in run ``closure-r1`` with
+       a port skew of 23 ps
    * - 17
      - An AHB write whose address phase comes one cycle after ``hresetn`` rises is accepted on the bus while
        ``brm_csr`` is still in its synchronized reset, and is lost.

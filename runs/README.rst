@@ -153,3 +153,12 @@ The record of each run is the file of its name.
      - 0
      - 
      - 544 more buffers at placement
+   * - ``closure-r1``
+     - flow ``6ee9bc8``, ECO to sign-off ``66bec46``
+     - clean ``make signoff``: ``SIGNOFF PASS`` (28 passed), every own check passes
+     - +4.2 (SS, extracted); ``shift`` +552.8
+     - 0
+     - +10.2 (SS), +1.5 (FF)
+     - 0
+     - 0 router markers; drc 0; lvs pass
+     - 58,187 cells, 8,211.2; 4,332 hold buffers

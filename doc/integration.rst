@@ -5,10 +5,10 @@ Integration notes
 give what the chip needs to place, clock, power and test a slice. The ports and registers are in the interface note,
 and the pipeline, floorplan and derivations in the plan.
 
-The figures come from run ``signoff-r1``, a whole sign-off on the database of run ``full-r1`` after the ECO of run
-``eco-r1``, unless a row names another run. Its verdict is ``SIGNOFF OPEN``, so the block is not signed off. The one
-open item is the slew at the ``scan_en`` pins of ``brm_csr`` (see Test). A later closure run will replace these
-figures.
+The figures come from run ``closure-r1``, a clean ``make signoff`` on a fresh clone (flow at commit ``6ee9bc8``,
+ECO to sign-off at ``66bec46``), unless a row names another run. Its verdict is ``SIGNOFF PASS`` with 28 checks
+passed, and every own check passes, so the block is signed off. The slew at the ``scan_en`` pins of ``brm_csr``, the
+open item of run ``signoff-r1``, is closed by the flow's ``scan_en`` tree (see Test).
 
 Views
 -----
@@ -42,25 +42,25 @@ Views
      - The block's constraints of modes ``func`` and ``shift``
 
 ``make views`` first needs the ECO database (``make eco``), and from a clean checkout that is the whole flow. Run
-``full-r1`` took 2 h 17 min to GDS. ``flow/views.tcl`` then runs once for each corner, in a session of its own,
-because with both corners loaded every Liberty view would get the slow corner's clock-to-output. Each session
-extracts the parasitics and writes that corner's SPEF, reads the functional constraints without their driving cells,
-sets the source latency to zero so that the clock's insertion delay is carried in the arcs, and writes the timing
-model and the abstract. The netlist and GDS are then copied from the ECO variant and the SDC files from
-``constraints/``.
+``closure-r1`` took 2 h 41 min to GDS at 14 threads, with other jobs sharing the machine during detailed routing.
+``flow/views.tcl`` then runs once for each corner, in a session of its own, because with both corners loaded every
+Liberty view would get the slow corner's clock-to-output. Each session extracts the parasitics and writes that
+corner's SPEF, reads the functional constraints without their driving cells, removes the forwarded clocks, sets the
+source latency to zero so that the clock's insertion delay is carried in the arcs, and writes the timing model and
+the abstract. The netlist and GDS are then copied from the ECO variant and the SDC files from ``constraints/``.
 
 Points to note:
 
-- The two SPEF files of run ``signoff-r1`` differ only in their date line, because the platform has one set of
+- The two SPEF files of run ``closure-r1`` differ only in their date line, because the platform has one set of
   extraction rules.
 - The SDC files source the sign-off installation's ``sdc.tcl``, which measures the mean clock arrival at the block's
   registers (see Port budgets). They describe the block alone, and the chip's constraints must restate the budgets
   against the chip's clocks.
-- In the Liberty models of run ``signoff-r1`` the data pins ``blk_dg`` have arcs from ``core_clk``, but each
-  ``blk_clkg`` pin has arcs that refer to the pin itself, because the forwarded clocks were generated clocks on those
-  ports when the models were written. The top must create ``fclk0`` to ``fclk3`` on the instance's ``blk_clkg``
-  pins, as the block's SDC does on its ports. The data-to-clock relation at the pins is given by the skew table
-  below.
+- In the Liberty models of run ``closure-r1`` every ``blk_dg`` and every ``blk_clkg`` pin has arcs from
+  ``core_clk``, because ``flow/views.tcl`` removes the forwarded clocks from the model session. The models carry no
+  forwarded clock, so the top must create ``fclk0`` to ``fclk3`` on the instance's ``blk_clkg`` pins, as the block's
+  SDC does on its ports. The data-to-clock relation at the pins is given by the skew table below. ``make check-views``
+  on the models of run ``closure-r1`` finds them within 1.26 ps of the table at SS and 0.68 ps at FF.
 
 Clocks
 ------
@@ -100,24 +100,24 @@ not among them.
      - Skew (ps)
      - Run
    * - SS
-     - 307.4
-     - 44.7
-     - ``signoff-r1``
+     - 304.8
+     - 44.2
+     - ``closure-r1``
    * - TT
-     - 234.8
-     - 39.1
-     - ``signoff-r1``
+     - 226.9
+     - 32.7
+     - ``closure-r1``
    * - FF
-     - 193.9
-     - 35.6
-     - ``signoff-r1``
+     - 185.2
+     - 28.8
+     - ``closure-r1``
 
 The port budgets count from the mean clock arrival at the block's registers, not from the ``core_clk`` pin.
-Sign-off's clocks check gives that mean as 274 ps at SS (run ``signoff-r1``). The chip's tree must therefore reach the
-slice's ``core_clk`` pin earlier than it reaches the rasterizer's registers, by the slice's mean arrival at each
-corner. The Liberty
-models carry the insertion delay in their arcs, including minimum and maximum clock tree path arcs on ``core_clk``
-and ``hclk``.
+Sign-off's clocks check gives that mean as 274.3 ps at SS, 204.7 ps at TT and 165.7 ps at FF, and the mean
+``hclk`` arrival as 113.7, 84.1 and 67.3 ps (run ``closure-r1``). The chip's tree must therefore reach the slice's
+``core_clk`` pin earlier than it reaches the rasterizer's registers, by the slice's mean arrival at each corner. The
+Liberty models carry the insertion delay in their arcs, including minimum and maximum clock tree path arcs on
+``core_clk`` and ``hclk``.
 
 Port budgets
 ------------
@@ -236,34 +236,34 @@ check ``scan_shift`` on the final netlist. A chain marked inverted gives the com
      - ``core_clk``
      - 558
      - no
-     - ``signoff-r1``
+     - ``closure-r1``
    * - 1
      - ``core_clk``
      - 555
      - yes
-     - ``signoff-r1``
+     - ``closure-r1``
    * - 2 to 4, 6 to 13
      - ``core_clk``
      - 553 each
      - yes
-     - ``signoff-r1``
+     - ``closure-r1``
    * - 5
      - ``core_clk``
      - 554
      - no
-     - ``signoff-r1``
+     - ``closure-r1``
    * - 14
      - ``core_clk``
      - 576
      - no
-     - ``signoff-r1``
+     - ``closure-r1``
    * - 15
      - ``hclk``
      - 640
      - no
-     - ``signoff-r1``
+     - ``closure-r1``
 
-Together the chains hold 8,966 flops, the register count of sign-off's structure check in the same run.
+Together the chains hold 8,966 flops, the register count of sign-off's size check in the same run.
 
 Shift protocol:
 
@@ -278,10 +278,15 @@ Shift protocol:
 The shift constraints hold both reset pins at 1 by case analysis, and the functional constraints time them. Neither
 mode times a capture cycle. Each ``scan_in`` pin drives one buffer beside it, and each ``scan_out`` pin is driven by
 one. No test patterns are delivered. The chains were checked by shifting 704 bits through each of them on the final
-netlist, with no error (run ``signoff-r1``).
+netlist, with no error (run ``closure-r1``).
 
-The slew at 69 to 75 ``SE`` pins of one ``scan_en`` net in ``brm_csr`` is up to 0.513 ns against the 0.32 ns limit
-at every corner in both modes (run ``signoff-r1``). It is the open item of the sign-off.
+The flow builds its own ``scan_en`` tree (``flow/fanout_tree.tcl``) after global placement, in place of the placer's
+buffering, with at most 16 ``SE`` pins on each leaf buffer. This closes the slew at the ``SE`` pins in ``brm_csr``
+that was open in run ``signoff-r1``. In run ``closure-r1`` no pin is over the 0.32 ns limit at any corner in either
+mode, and the worst slew is 0.309 ns at FF, at a logic gate's input (``_94027_/C``).
+
+Hold is repaired with 10 ps of margin, and 20 ps at the 20 SRAM clock pins. The worst hold of run ``closure-r1`` is
++1.5 ps at FF, from ``scan_in[1]`` to the first register of chain 1, after three threshold swaps of the ECO stage.
 
 Power
 -----
@@ -307,14 +312,14 @@ needs a share of its own.
      - Value
      - Run
    * - Power at TT on the sustained workload
-     - 48.7 mW, of which 28.0 mW are the SRAMs
-     - ``signoff-r1``
+     - 48.6 mW, of which 28.0 mW are the SRAMs
+     - ``closure-r1``
    * - Static drop, ``VDD``
-     - 1.34% (9.39 mV)
-     - ``signoff-r1``
+     - 1.34% (9.36 mV)
+     - ``closure-r1``
    * - Static drop, ``VSS``
-     - 1.81% (12.7 mV)
-     - ``signoff-r1``
+     - 1.72% (12.1 mV)
+     - ``closure-r1``
 
 Estimates
 ---------
@@ -336,7 +341,7 @@ DRC coverage
 
 Sign-off ran the flow's KLayout deck on 65 of the die's 325 windows of 10 um (25 x 13 windows over 248.40 x
 124.20 um). On a die of this size the command checks a fifth of the windows, which is more than its minimum of 36,
-and draws them itself. Those windows had no violation, and 91,922 markers in 17 rules that stock blocks break
-too were not judged (run ``signoff-r1``). The other 260 windows have not been checked by the deck. The router's
+and draws them itself. Those windows had no violation, and 91,938 markers in 16 rules that stock blocks break
+too were not judged (run ``closure-r1``). The other 260 windows have not been checked by the deck. The router's
 check covered the whole die against the technology LEF's rules with no violation, and lvs traced every wire and via
 to the cells' pins. The chip's DRC must therefore cover the block in full.

@@ -6,6 +6,7 @@ doses per core cycle from the rasterizer, moves the dose of each defective beam 
 full scale to neighbouring beams, and sends 4-bit doses to the blanker over a source-synchronous DDR link. It is one
 flat ASAP7 block with 12 SRAM macros, timed at 892.857 ps (1.12 GHz) at SS, 0.63 V, 100 C. The ports, registers,
 record format and link words are in the interface note. This plan is the specification of everything behind them.
+The block is signed off by run ``closure-r1`` (``SIGNOFF PASS``, 28 checks passed, every own check passes).
 
 Pipeline
 --------
@@ -387,14 +388,14 @@ the map with the core disabled.
 Mutants
 -------
 
-In run ``signoff-r1`` the bench caught 29 of the 30 mutants that sign-off drew over the RTL and 19 of the 20 drawn in
+In run ``closure-r1`` the bench caught 29 of the 30 mutants that sign-off drew over the RTL and 19 of the 20 drawn in
 control logic. The two survivors change nothing at the ports, so each has an answer outside sign-off's bench, and
 ``make mutant-proofs`` runs both.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant in ``signoff-r1``
+   * - Mutant in ``closure-r1``
      - Why no port shows it
      - Answer
      - Target
@@ -528,7 +529,7 @@ The specification's limits bound synthesis at 100,000 cells. The bound is set on
 because synthesis settings alone move the count by up to half. The size requirement is the estimate of about 50,000
 instances, and the README reports the design against it. With the synthesis settings of commit ``fd1d089``, which map
 the register arrays word by word, the frozen RTL at ``NEIGHBOR_TAPS`` 2, the nearest setting, gives 53,776 cells at
-synthesis (run ``full-r1``).
+synthesis (run ``closure-r1``).
 
 Floorplan
 ---------
@@ -577,8 +578,8 @@ south (eight rows, also a multiple of the M4 pitch, so macro pins flush with the
 The target core is (7,666.9 + 7,865.1) / 0.54 = 28,763 um2. At 2:1 its height is the square root of half of that,
 119.92 um or 444.1 rows, so the core is 444 rows (119.88 um) high and 239.76 um wide. Its 28,742 um2 are 54.04%
 full at the floorplan, of which the macros fill 27.4%. The outline is fixed at RTL freeze by setting the row count
-(``FLOORPLAN_ROWS``). Run ``full-r1`` started at 54.02%, and the routed block is 58.2% full (run ``signoff-r1``),
-because the flow adds hold and repair buffers after placement (11,238 hold buffers in run ``full-r1``).
+(``FLOORPLAN_ROWS``). Run ``closure-r1`` started at 54.02%, and its routed block is 56.6% full, because the flow
+adds the ``scan_en`` tree and hold and repair buffers after placement (643 tree buffers and 4,332 hold buffers).
 
 Each macro's pin edge gets a channel sized for five hold buffers per data input and one buffer per output, at half
 density over the macro's height, plus a 1.08 um halo on either side, because every SRAM input needs about 50 ps of
@@ -662,8 +663,8 @@ layers and a 16 um bump pad spans two or three straps of its rail. Below the mes
 (2 x 0.544 / 5.4), 11% of M6 and 4% of M5 from the signal routing.
 
 For the IR drop we take the sustained workload's logic power plus 3.0 mW per lookup macro and 2.0 mW per bank
-(28 mW of macros). With 20 to 30 mW of logic on a core of 0.0287 mm2 this is 1.7 to 2.0 W/mm2. Run ``signoff-r1``
-gives 48.7 mW at TT, 20.7 mW of logic and 28.0 mW of macros, or 1.69 W/mm2. The grid is fed at
+(28 mW of macros). With 20 to 30 mW of logic on a core of 0.0287 mm2 this is 1.7 to 2.0 W/mm2. Run ``closure-r1``
+gives 48.6 mW at TT, 20.6 mW of logic and 28.0 mW of macros, or 1.69 W/mm2. The grid is fed at
 bump sites 50 um apart or closer per rail, over the bump's footprint on M9, so that the figure is real.
 
 The first grid had straps of 1.6 um at 10.8 um on M8 and M9 and M7 at 10.8 um. On the routed database of run
@@ -672,7 +673,7 @@ OpenROAD analysis with sign-off's script, resistances and feed points). M7 to M9
 most of the loss was in M8, M9 and their vias near the feed points. M8 and M9 carry no signal, so their straps
 widened to 1.8 um (the rules allow 2.0) at 6.0 um, and M7 went to 5.4 um. With straps of 2.0 um at 6.0 um the same
 analysis read 1.35% on VDD and 1.63% on VSS. The figure that counts is sign-off's ir check on the final run. In run
-``signoff-r1`` it is 1.34% (9.39 mV) on VDD and 1.81% (12.7 mV) on VSS, against 3% per rail (21 mV at the 0.70 V of
+``closure-r1`` it is 1.34% (9.36 mV) on VDD and 1.72% (12.1 mV) on VSS, against 3% per rail (21 mV at the 0.70 V of
 the typical corner).
 
 Budgets
@@ -681,15 +682,15 @@ Budgets
 - West edge: a ``rast_*`` path has 892.857 - 580 - 25 = 288 ps inside the block before OCV. The budget counts from
   the mean clock arrival at the registers, so the tree's insertion delay is not part of it, and the input and
   ``rast_ready`` flops sit at the pins. Sign-off allows a port register 5% of the period (44.6 ps) away from the
-  mean, which would leave 243 ps. Run ``signoff-r1`` measured 28 ps at SS.
+  mean, which would leave 243 ps. Run ``closure-r1`` measured 23 ps at SS.
 - Link: a word lasts one core period (892.857 ps) and is marked by one edge of its group's clock. Every data
   transition lies within 30 ps of that edge at the pins, at SS and at FF, so the receiver sees at least
   892.857 - 2 x 30 = 833 ps of each word before the board's own spread. The constraints set the window as an output
   delay of -30 ps (maximum) and +30 ps (minimum) against ``fclkg`` at its pin, compared on the launching core edge,
   and the 1 ps of clock uncertainty leaves 29 ps on each side. Data and clock share the tree down to the group's
   leaf, so only the nine launch chains can differ, and they are one cell type each, placed alike beside their pins.
-  The four group clocks must lie within 150 ps of one another. Run ``signoff-r1`` measured -3.4 to +7.9 ps at SS,
-  -1.1 to +3.3 ps at FF and group clocks within 3.0 ps.
+  The four group clocks must lie within 150 ps of one another. Run ``closure-r1`` measured -2.8 to +7.9 ps at SS,
+  -1.1 to +3.2 ps at FF and group clocks within 2.7 ps.
 - Stall bound: a beat stays in the request registers for as many cycles as its busiest bank has distinct rows, so
   it stalls for that number less one. Under the map rules no beat stalls, and a whole shot takes 514 cycles against
   560, which leaves 46 cycles for stalls.
@@ -730,7 +731,7 @@ every corner.
 The 80 ps of skew is 9% of the period, on top of the 25 ps of setup uncertainty. The insertion cap bounds what the 5%
 derates cost: a launch and a capture clock path that share nothing of a 350 ps tree lose 0.10 x 350 = 35 ps between
 them, and less where they share a branch. The insertion delay costs no port budget, since the budgets count from the
-mean arrival, but the chip must balance it. Run ``signoff-r1`` measured 307.4 ps of insertion and 44.7 ps of skew at
+mean arrival, but the chip must balance it. Run ``closure-r1`` measured 304.8 ps of insertion and 44.2 ps of skew at
 SS (own check ``clock_tree``).
 
 - The 20 macro clock pins are taken off ``core_clk`` before the tree is built and hung on the register tree after
@@ -743,7 +744,9 @@ SS (own check ``clock_tree``).
   budgets count from the measured mean clock arrival, and setup and hold are repaired then. Hold gets 10 ps of
   margin, and 20 ps at the SRAM clock pins, because the SRAM paths lost most between the estimate and extraction at
   the fast corner (0.09 ps left at the bank write data in run ``signoff-t2``). A flat 20 ps put a hold buffer on
-  nearly every scan path in run ``full-r1``.
+  nearly every scan path in run ``full-r1`` (11,238 hold buffers, against 4,332 in run ``closure-r1``). The worst
+  hold of run ``closure-r1`` is +1.5 ps at FF, from ``scan_in[1]`` to the first register of chain 1, after three
+  threshold swaps of the ECO stage.
 
 Clock gates
 ~~~~~~~~~~~
@@ -763,22 +766,25 @@ Scan
 ----
 
 The block has full scan with 16 chains, ``scan_in[k]`` to ``scan_out[k]``. The flow swaps every flop for ``SDFHx1``
-after synthesis and stitches the chains by location after global placement, since the platform's scan insertion does
-not work on ASAP7. ``SDFHx1`` has only an inverted output, so a chain inverts at every stage. Chains 0 to 14 hold the
-``core_clk`` registers and chain 15 the ``hclk`` registers, so no chain mixes clock domains. Each synchronizer's two
-stages and each link group's nine launch flops are shifted as one unit, and no chain ends on a synchronizer's first
-stage. In ``shift`` mode ``test_mode`` bypasses both reset synchronizers and opens every clock gate, and both clocks
-run at 100 MHz. ASAP7 has no scan flop with an asynchronous reset, which is why every reset in the design is
-synchronous. Each ``scan_in`` pin drives a buffer beside it. The tester holds both resets inactive while shifting,
-and the shift constraints hold them at 1.
+after synthesis and stitches the chains by location after global placement, since the platform's scan insertion does not
+work on ASAP7. It then builds its own ``scan_en`` tree (``flow/fanout_tree.tcl``) in place of the placer's buffering,
+with at most 16 ``SE`` pins on each leaf buffer. The tree closes the slew at the ``scan_en`` pins of ``brm_csr`` that
+was open in run ``signoff-r1``, and run ``closure-r1`` has no pin over its slew limit. ``SDFHx1`` has only an inverted
+output, so a chain inverts at every stage. Chains 0 to 14 hold the ``core_clk`` registers and chain 15 the ``hclk``
+registers, so no chain mixes clock domains. Each synchronizer's two stages and each link group's nine launch flops are
+shifted as one unit, and no chain ends on a synchronizer's first stage. In ``shift`` mode ``test_mode`` bypasses both
+reset synchronizers and opens every clock gate, and both clocks run at 100 MHz. ASAP7 has no scan flop with an
+asynchronous reset, which is why every reset in the design is synchronous. Each ``scan_in`` pin drives a buffer beside
+it. The tester holds both resets inactive while shifting, and the shift constraints hold them at 1.
 
 RTL freeze
 ----------
 
 The RTL is frozen as of commit ``af1be63``, its last change (``NEIGHBOR_TAPS`` 2). The freeze was declared once
 sign-off's rtl check had found the netlist of the synthesis of commit ``fd1d089`` equal to it (run ``rtlchk``; 149
-of 28,734 compare points rest on random cycles), with the testbench covering 99.5% of lines and 98.7% of branches. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, and CI runs coverage too.
+of 28,734 compare points rest on random cycles, 161 in run ``closure-r1``). The testbench covers 99.5% of lines and
+99.3% of branches (run ``closure-r1``). From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and CI runs coverage too.
 
 The outline is frozen with it: 444 rows (``FLOORPLAN_ROWS``), a core of 239.76 x 119.88 um that the cells and
 macros of the synthesized netlist fill to 54% at the floorplan, in a die of 248.40 x 124.20 um. The sign-off

@@ -162,3 +162,12 @@ The record of each run is the file of its name.
      - 0
      - 0 router markers; drc 0; lvs pass
      - 58,187 cells, 8,211.2; 4,332 hold buffers
+   * - ``release-1.0``
+     - ``d087328``, build of ``closure-r1``
+     - ``signoff run --release``: ``SIGNOFF PASS`` (30 passed, faults and record included)
+     - +4.2 (SS); ``shift`` +552.8
+     - 0
+     - +10.2 (SS), +1.5 (FF)
+     - 0
+     - 0 router markers; drc 0; lvs pass
+     - 58,187 cells, 8,211.2

@@ -7,44 +7,58 @@ neighbouring beams, and sends 4-bit doses to the blanker over four DDR lane grou
 flat ASAP7 block at 1.12 GHz (SS, 0.63 V, 100 C) with 12 SRAM macros (four 256x128 defect-map macros and eight 128x64
 two-port bank macros), controlled over AHB-Lite.
 
-![Routed block: lookup macros west, banks east, 248.4 x 124.2 um](runs/full-r1.png)
+![Routed block: lookup macros west, banks east, 248.4 x 124.2 um](runs/closure-r1.png)
 
-The routed block of run `full-r1` (signal on M2 to M7): four lookup macros standing west-centre with their pins to
-the east, eight bank macros in two rows along the north and south edges, and the logic between them.
+The routed block of run `closure-r1` (signal on M2 to M7): four lookup macros standing west-centre with their pins
+to the east, eight bank macros in two rows along the north and south edges, and the logic between them.
+
+## Release 1.0
+
+Release 1.0 is commit `d087328` with the build of run `closure-r1`. A clean `make signoff` from a fresh clone and an
+empty build folder gave `SIGNOFF PASS` with every own check passing (`closure-r1`), and
+`signoff run signoff/brm_slice.toml --release` on the same build then gave `SIGNOFF PASS` with 30 checks passed,
+the planted fault and the recorded figures included (`release-1.0`). The block is signed off.
+
+The hand-off views are built by `make views` (part of `make signoff`) in `build/views/`: GDS, abstract LEF,
+Liberty models at SS and FF, the netlist, SPEF at SS and FF, and the SDC of each mode. None of them is committed.
+`make check-views` reads each Liberty model at a small top and holds its link window to the skew table
+(`doc/link_skew.rst`, generated from `closure-r1`). The integration notes (`doc/integration.rst`) describe the views,
+clocks, port budgets, link, resets, scan and power for the chip.
 
 ## Targets and results
 
-Figures are from run `signoff-r1`: a whole `signoff run` at commit `0ce4d76` on the database of run `full-r1`
-(a clean `make signoff` from an empty build folder) after the ECO stage, on the slow, typical and fast corners
-with extracted parasitics, and the own checks on it. The verdict is `SIGNOFF OPEN`: 27 checks pass and one item is
-open, slew at the `scan_en` pins of `brm_csr` (signoff/pending), so the block is not signed off. Figures that involve
-an SRAM rest on the platform's abstract views, which have one timing view for every corner, and on the
-specification's macro power, and are estimates.
+Figures are from run `closure-r1`: a clean `make signoff` from a fresh clone and an empty build folder, whose flow
+ran at commit `6ee9bc8` and whose ECO, views, whole `signoff run` and own checks ran at commit `66bec46` on the same
+build. Sign-off ran in both modes on the slow, typical and fast corners with extracted parasitics. The verdict is
+`SIGNOFF PASS` (28 checks passed) and every own check passes, so the block is signed off. Figures that involve an
+SRAM rest on the platform's abstract views, which have one timing view for every corner, and on the specification's
+macro power, and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per shot at 2% defective beams | at most 560 | 514 | `signoff-r1` (bench) |
-| Latency, capture to pins | at most 22 cycles | 13 | `signoff-r1` (bench) |
-| Size | about 50,000 instances | 53,776 cells at synthesis (48,692 logic cells); 64,727 cells and 12 macros placed, 11,238 of them hold buffers | `full-r1`, `signoff-r1` |
+| Cycles per shot at 2% defective beams | at most 560 | 514 | `closure-r1` (bench) |
+| Latency, capture to pins | at most 22 cycles | 13 | `closure-r1` (bench) |
+| Size | about 50,000 instances | 53,776 cells at synthesis (48,692 logic cells); 58,187 cells and 12 macros placed, 4,332 of them hold buffers and 643 the `scan_en` tree | `closure-r1` |
 | `NEIGHBOR_TAPS` | 2 to 4, planned 3 | 2 (54,220 / 57,623 / 60,874 cells at 2 / 3 / 4) | `synth-taps` |
-| Outline | 2:1, 54% at start | core 239.76 x 119.88 um, 444 rows, 54.02% at the floorplan; frozen | `full-r1` |
-| Utilization | | 58.2% routed (cells 30.2%, taps 0.7%, macros 27.4% of the core) | `signoff-r1` (own script) |
-| SLVT share | at most 32% of cells | 10.7% of placed cells | `signoff-r1` (own script) |
-| Setup, hold, `func` (ps) | 0 at every corner | SS +4.9 / +9.4, TT +13.7 / +16.8, FF +17.4 / +9.5 | `signoff-r1` |
-| Setup, hold, `shift` (ps) | 0 at every corner | SS +554.7 / +20.4, TT +667.9 / +21.1, FF +729.1 / +9.5 | `signoff-r1` |
-| core_clk insertion, skew | at most 350 ps and 80 ps at every corner | SS 307.4 / 44.7 ps, TT 234.8 / 39.1 ps, FF 193.9 / 35.6 ps | `signoff-r1` (own script) |
-| Link data-to-clock skew | every wire within 30 ps, group clocks within 150 ps | wires -3.4 to +7.9 ps at SS, -1.1 to +3.3 ps at FF; group clocks within 3.0 ps | `signoff-r1` (own script) |
-| Global route overflow | 0 | 0 on every layer | `full-r1` |
-| Detailed route | no marker | 0 markers; sign-off routing 0 violations | `full-r1`, `signoff-r1` |
-| DRC, LVS | kit deck clean beyond a stock block's classes | drc 0 violations on 65 of 325 windows, lvs pass | `signoff-r1` |
-| Static IR drop | at most 3% per rail | VDD 1.34% (9.4 mV), VSS 1.81% (12.7 mV); 48.7 mW at TT with 28.0 mW of macros | `signoff-r1` |
-| Slew, capacitance | Liberty limits | capacitance met; slew missed at 69 to 75 `SE` pins, up to 0.513 ns against 0.32 ns (open) | `signoff-r1` |
-| Routing layers | signal on M1 to M7 | `MAX_ROUTING_LAYER` M7, no signal wire above | `full-r1` |
-| Scan shift | every chain on the final netlist | 16 chains of 553 to 640 flops, 0 errors | `signoff-r1` (own script) |
-| Four-state reset | no control output unknown after reset | pass | `signoff-r1` (own script) |
-| Mutants | 85% and 70% | 29 of 30, 19 of 20 | `signoff-r1` |
-| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `signoff-r1` |
+| Outline | 2:1, 54% at start | die 248.40 x 124.20 um (30,851 um2, aspect 2.0), core 239.76 x 119.88 um, 444 rows; frozen | `closure-r1` (goals) |
+| Utilization | | 56.6% placed | `closure-r1` (own script) |
+| SLVT share | at most 32% of cells | 11.8% of placed cells | `closure-r1` (own script) |
+| Setup, hold, `func` (ps) | 0 at every corner | SS +4.2 / +10.2, TT +13.6 / +7.9, FF +17.4 / +1.5 | `closure-r1` |
+| Setup, hold, `shift` (ps) | 0 at every corner | SS +552.8 / +11.3, TT +667.1 / +7.9, FF +727.6 / +1.5 | `closure-r1` |
+| core_clk insertion, skew | at most 350 ps and 80 ps at every corner | SS 304.8 / 44.2 ps, TT 226.9 / 32.7 ps, FF 185.2 / 28.8 ps | `closure-r1` (own script) |
+| Link data-to-clock skew | every wire within 30 ps, group clocks within 150 ps | wires -2.8 to +7.9 ps at SS, -1.1 to +3.2 ps at FF; group clocks within 2.7 ps (`doc/link_skew.rst`) | `closure-r1` (own script) |
+| Global route overflow | 0 | 0 on every layer | `closure-r1` |
+| Detailed route | no marker | 0 markers; sign-off routing 0 violations | `closure-r1` |
+| DRC, LVS | kit deck clean beyond a stock block's classes | drc 0 violations on 65 of 325 windows, lvs pass | `closure-r1` |
+| Static IR drop | at most 3% per rail | VDD 1.34% (9.4 mV), VSS 1.72% (12.1 mV); 48.6 mW at TT with 28.0 mW of macros | `closure-r1` |
+| Slew, capacitance | Liberty limits | 0 pins over at every corner in both modes; worst slew 0.309 ns (limit 0.32), worst load 19.0 fF (limit 23.0) | `closure-r1` |
+| Routing layers | signal on M1 to M7 | `MAX_ROUTING_LAYER` M7, no signal wire above | `closure-r1` |
+| Scan shift | every chain on the final netlist | 16 chains of 553 to 640 flops, 0 errors | `closure-r1` (own script) |
+| Four-state reset | no control output unknown after reset | pass | `closure-r1` (own script) |
+| Mutants | 85% and 70% | 29 of 30, 19 of 20; the two survivors are answered by `make mutant-proofs` | `closure-r1`, `proofs-r1` |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `closure-r1` |
 | Murphi models | pass | message 265,161 states, pipeline 1,773,360 states, both pass | `make model` (`6b1aa0e`) |
+| CI time | about 20 minutes | 18 min 48 s on a clean clone with an empty HOME | `ci-r1` |
 
 ## Status
 
@@ -53,22 +67,24 @@ change needs a reason from a report, a review or a failing test, and CI runs cov
 
 Closed:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the design review table and the integration notes.
+- The specification (`doc/plan.rst`, `doc/interface.rst` with the defect-record format), the design review table and
+  the hand-off notes (`doc/integration.rst`).
 - The whole RTL at full size, its reference model, and a self-checking testbench of 12 runs that passes on the RTL
   and on both netlists, with mutants, and at `NEIGHBOR_TAPS` 3 and 4 (`make taps`).
-- The flow from RTL to GDS with the project's own floorplan, pins, macros, grid, scan, clock tree and views, run
-  clean from an empty build folder (`full-r1`).
-- Crossings, equivalence with the synthesized netlist and with the RTL, structure, layout, DRC, LVS, power, IR drop
-  and setup and hold in both modes at every corner pass sign-off on that database (run `signoff-r1`).
+- The flow from RTL to GDS with the project's own floorplan, pins, macros, grid, scan, `scan_en` tree, clock tree,
+  ECO and views, run clean from an empty build folder (`closure-r1`).
+- Every sign-off check on that database, and every own check.
+- Slew at the `SE` pins (open in `signoff-r1`): the flow builds the `scan_en` tree from its loads before the clock
+  tree and lists every net of 16 loads or more before detailed routing (`closure-r1`).
+- Hold buffers: 4,332 in place of 11,238, with the 20 ps margin kept only at the SRAM clock pins (`closure-r1`).
+- The two mutants that sign-off's bench cannot catch: the bank write order check catches the round-robin mutant,
+  and the `clear_all` mutant is proved equal to the original (`proofs-r1`). Sign-off still counts both as survivors,
+  since its bench may not reach inside the design.
 
 Open:
 
-- Slew at 69 to 75 `SE` pins of one `scan_en` net in `brm_csr` (a `BUFx10` driving 101 pins), up to 0.513 ns
-  against 0.32 ns at every corner. The ECO stage swaps its drivers to SLVT, which moved one pin; a buffering ECO
-  needs a detailed route of the whole block (runs `eco-r1`, signoff/pending).
-- The locked limits plan 100,000 cells where the requirements plan about 50,000 (signoff/pending).
-- Two mutants survive that no port can show: the round-robin pointer of one bank (the order of writes to different
-  rows is not visible) and the trailer-kind term of `clear_all` (only a cut shot's trailer carries the framing flag).
+- The worst hold, +1.5 ps at FF on `scan_in[1]` to the first register of chain 1, rests on three threshold swaps of
+  the ECO stage. A new route would give the scan input paths margin of their own.
 - The sign-off DRC ran on 65 of the die's 325 windows, as the command draws them.
 - All SRAM timing and power rest on the platform's abstract views and on the specification's macro power, so those
   figures are estimates.
@@ -89,14 +105,14 @@ Open:
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in
-`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, Python 3 and, for `make model` only,
-rumur (Debian package).
+`$FLOW_HOME`, OpenROAD, OpenSTA, Yosys with `read_slang`, SymbiYosys with ABC (for `make mutant-proofs`), Verilator 5,
+Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian package).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: bench and mutants, coverage, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make check` | the test command, which CI runs: bench and mutants, coverage and the flow through global placement side by side, then `signoff run --early` and the floorplan and scan check on a legalized copy of that placement; 18 min 48 s on a clean clone with an empty HOME (run `ci-r1`, with another flow running on the machine) |
 | `make bench` | `signoff run` on the testbench alone |
 | `make taps` | the testbench at `NEIGHBOR_TAPS` 3 and 4 |
 | `make reset-x` | four-state reset simulation in Icarus |
@@ -108,3 +124,6 @@ rumur (Debian package).
 | `make own-checks` | link skew table, clock insertion and skew, utilization and SLVT share, scan shift through every chain, the four-state reset simulation and the IR drop per rail with its feed points |
 | `make macro-views` | the SRAM Liberty that sign-off reads, without the platform's stand-in power |
 | `make coverage` | line and branch coverage of the bench |
+| `make check-views` | each corner's Liberty model read at a small top and held to the link skew table, with the LEF's pin sides and obstructions |
+| `make link-skew-table RUN_NAME=...` | `doc/link_skew.rst` from the link skew figures of a run |
+| `make mutant-proofs` | the bank write order check (`make bank-order`) and the equivalence proof of the `clear_all` mutant (`make clear-all-proof`); about 14 minutes, outside CI |

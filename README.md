@@ -88,6 +88,8 @@ Open:
 - The sign-off DRC ran on 65 of the die's 325 windows, as the command draws them.
 - All SRAM timing and power rest on the platform's abstract views and on the specification's macro power, so those
   figures are estimates.
+- The hand-off SDC files source the sign-off installation's `sdc.tcl` for the registers' mean clock arrival, and the
+  GDS holds the SRAMs as empty cells for the chip to merge (integration notes, Views).
 
 ## Layout of the repository
 
@@ -98,7 +100,8 @@ Open:
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD-flow-scripts configuration and the Tcl hooks (floorplan, pins, macros, power grid, scan) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and proofs |
+| `tests/cases/` | inputs that the own checks are tried on: a Liberty model with a link arc taken out, and the two `clear_all` mutants of the proof |
 | `doc/` | specification (`plan.rst`), interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 

@@ -101,7 +101,7 @@ Open:
 | `flow/` | OpenROAD-flow-scripts configuration and the Tcl hooks (floorplan, pins, macros, power grid, scan) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `scripts/` | the project's own checks and proofs |
-| `tests/cases/` | inputs that the own checks are tried on: a Liberty model with a link arc taken out, and the two `clear_all` mutants of the proof |
+| `tests/cases/` | inputs that the own checks are tried on: a script that takes one link arc out of a Liberty model, and the two `clear_all` mutants of the proof as patches |
 | `doc/` | specification (`plan.rst`), interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 

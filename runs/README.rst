@@ -171,3 +171,12 @@ The record of each run is the file of its name.
      - 0
      - 0 router markers; drc 0; lvs pass
      - 58,187 cells, 8,211.2
+   * - ``ci-r2``
+     - ``b429156``
+     - CI on a clean clone with an empty ``HOME``: 16 min 12 s, ``check: 7 passed, 0 failed``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -58,7 +58,7 @@ macro power, and are estimates.
 | Mutants | 85% and 70% | 29 of 30, 19 of 20; the two survivors are answered by `make mutant-proofs` | `closure-r1`, `proofs-r1` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | `closure-r1` |
 | Murphi models | pass | message 265,161 states, pipeline 1,773,360 states, both pass | `make model` (`6b1aa0e`) |
-| CI time | about 20 minutes | 18 min 48 s on a clean clone with an empty HOME | `ci-r1` |
+| CI time | about 20 minutes | 16 min 12 s on a clean clone with an empty HOME | `ci-r2` |
 
 ## Status
 
@@ -115,7 +115,7 @@ Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian package).
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: bench and mutants, coverage and the flow through global placement side by side, then `signoff run --early` and the floorplan and scan check on a legalized copy of that placement; 18 min 48 s on a clean clone with an empty HOME (run `ci-r1`, with another flow running on the machine) |
+| `make check` | the test command, which CI runs: bench and mutants, coverage and the flow through global placement side by side, then `signoff run --early` and the floorplan and scan check on a legalized copy of that placement; 16 min 12 s on a clean clone of `b429156` with an empty HOME (run `ci-r2`) |
 | `make bench` | `signoff run` on the testbench alone |
 | `make taps` | the testbench at `NEIGHBOR_TAPS` 3 and 4 |
 | `make reset-x` | four-state reset simulation in Icarus |

@@ -2,7 +2,8 @@ FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(abspath $(FLOW_DIR)/../build/flow)
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 8
+# Release 1.0 was routed at 14 threads, and the flow's results depend on the count.
+NUM_CORES    ?= 14
 
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/brm_slice/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/brm_slice/$(FLOW_VARIANT)

@@ -37,13 +37,15 @@ model:
 taps:
 	bash scripts/bench_taps.sh
 
+RESET_X_DIR ?= $(BUILD)/reset_x
 reset-x:
-	bash scripts/reset_x.sh
+	bash scripts/reset_x.sh $(RESET_X_DIR)
 
 include flow/flow.mk
 include scripts/own.mk
 include scripts/views.mk
 include scripts/proofs.mk
+include eco/eco.mk
 
 # LAYOUT CHECKS
 early: place macro-views
@@ -55,13 +57,16 @@ check-floorplan: place
 check:
 	bash scripts/check.sh
 
-# The whole sign-off: the flow to GDS, the hand-off views, signoff and the own checks. The own checks run
-# whatever the verdict, and the target fails if either fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off: the flow to GDS, the hand-off views, signoff and the own checks, for release 1.0 and then for
+# the rounding ECO on its database (release 1.1). The own checks run whatever the verdict, and the target fails if
+# any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views macro-views
+signoff: views eco-views macro-views
 	@status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ROUND_CONFIG) --out $(BUILD)/signoff/$(TOP)_rounding -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ROUND_OWN) || status=1; \
 	exit $$status
 
 clean:

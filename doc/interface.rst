@@ -268,9 +268,13 @@ good, rule 2 if no other repaired beam names 1298, and rule 3 if no other repair
 another row or offset.
 
 With ``FS`` 240, a dose of 200 on beam 1234 and 0 on beam 1298, and no dose above ``FS`` among their neighbours, beam
-1234 sends level 0 in word 155 of the shot (the header is word 0). Beam 1298 receives the pending dose 200 and sends
-``min(15, floor((200 + 8) / 16)) = 13`` in bits 11:8 of word 163, which is ``blk_d1[3:0] = 0xD``. With offset 1 the
+1234 sends level 0 in word 155 of the shot (the header is word 0). Beam 1298 receives the pending dose 200. Its low
+bits are ``1000``, a tie between 12 and 13, so it sends the even level 12 in bits 11:8 of word 163, which is
+``blk_d1[3:0] = 0xC`` (release 1.0 sent 13). A dose of 216 would give 13 and 232 would give 14. With offset 1 the
 record is ``0x00005449`` (bit 14 set, parity 0), and the dose reaches beam 1298 in the next shot.
+
+The full scale is rounded by the same rule. With ``FS`` 104 (``0110 1000``) a beam above full scale sends 6, not 7,
+and with ``FS`` 120 it sends 8.
 
 Dose processing
 ---------------
@@ -290,8 +294,35 @@ are used. For each beam ``n`` with dose ``d`` in the shot:
   dead beam the dead flag is set.
 
 A good beam then takes its pending dose ``p``, if any was written for it in this shot, and sends
-``q = min(15, floor((min(direct + p, FS) + 8) / 16))`` on 4 bits. A beam that is not good sends 0. Pending dose
-found on a beam that is not good is dropped, and when nonzero sets the not-good flag.
+``q = min(15, round(min(direct + p, FS) / 16))`` on 4 bits. A beam that is not good sends 0. Pending dose found on a
+beam that is not good is dropped, and when nonzero sets the not-good flag.
+
+The rounding is convergent (round half to even). A sum whose low four bits are ``1000`` lies exactly halfway between
+two levels and goes to the even one, and every other sum goes to the nearer level. Rounding a clamped sum gives the
+same level as clamping to the rounded full scale, so the output stage compares the rounded sum with the rounded
+``FS``. Release 1.0 rounded every tie up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum ``min(direct + p, FS)``
+     - Low bits
+     - Level ``q``
+   * - 39
+     - ``0111``
+     - 2
+   * - 40
+     - ``1000``, tie between 2 and 3
+     - 2
+   * - 41
+     - ``1001``
+     - 3
+   * - 56
+     - ``1000``, tie between 3 and 4
+     - 4
+   * - 248 and above
+     - any
+     - 15
 
 Link
 ----

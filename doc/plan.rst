@@ -188,6 +188,15 @@ pending dose to good beams, clamps to FS and rounds to 4 bits. It counts the bea
 collects the flags of every slot of the shot and writes them into the trailer. Each trailer is also reported to
 ``brm_csr`` for the counters.
 
+Rounding is convergent, as the interface specification's dose processing section states. Since rounding commutes
+with the clamp, the level is the smaller of the rounded sum and the rounded FS, and FS is rounded in stage 8, one
+stage ahead of the sum. Both add 8 and keep bits 9:4 (8:4 for FS). A tie then leaves the low four bits at zero, and
+the level's LSB is cleared, which turns a tie that was rounded up to an odd level into the even level below it. Only
+the LSB of each lane's level changes, because the upper bits of the smaller of two values do not depend on their
+LSBs. FS travels down the pipeline with its shot, and release 1.0 carried only its bits 7:3 past the solver's stage 5,
+since the old rule never read bits 2:0. Release 1.1 carries all eight, which adds 12 registers in ``brm_solver`` and
+``brm_xbar``.
+
 Each link group has nine launch flops (eight data, one clock divider) of one cell type on one clock leaf. The divider
 toggles once for every word sent. Data and clock change on the same core edge.
 

@@ -1,6 +1,6 @@
 # Feed points of the grid for the IR drop: the chip's bumps stand 50 um apart on each rail, VSS offset by half a pitch
 # from VDD in both directions, and each bump feeds every M9 strap of its rail under its 16 um pad. Prints the
-# [power] sources table of signoff/brm_slice.toml.
+# [power] sources table of signoff/brm_slice.block.toml.
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

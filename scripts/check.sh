@@ -65,8 +65,12 @@ step function signoff run $config --only lock,design,bench,mutants --out build/s
 step coverage signoff run $config --only coverage --out build/signoff/coverage -j 3 &
 wait
 
+# ROUNDING ECO
+# The patch applies to a copy of the RTL, model and testbench, and the ECO's configuration judges that copy.
+step eco-bench make --no-print-directory eco-bench
+
 # LOGS AND COUNT
-steps=(views function coverage place-gp legalize early floorplan)
+steps=(views function coverage place-gp legalize early floorplan eco-bench)
 passed=0
 failed=0
 names=()

@@ -18,6 +18,17 @@ def fail(message):
     raise SystemExit(f"ir_report: FAIL: {message}")
 
 
+def feed_points(config_path):
+    """[power.sources] of a configuration or of the files it includes, paths counting from the project's root."""
+    with open(config_path, "rb") as handle:
+        config = tomllib.load(handle)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        sources.update(feed_points(path))
+    return sources
+
+
 def main():
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
@@ -25,16 +36,14 @@ def main():
     try:
         with open(f"{out}/report.json") as handle:
             report = json.load(handle)
-        with open(config_path, "rb") as handle:
-            config = tomllib.load(handle)
+        sources = feed_points(config_path)
     except (OSError, ValueError) as error:
         fail(f"cannot read the run or the configuration: {error}")
     check = report.get("checks", {}).get("ir")
     if not check or not check.get("items"):
         fail(f"{out}/report.json has no ir check with items")
-    sources = config.get("power", {}).get("sources", {})
     if not sources:
-        fail(f"{config_path} has no [power.sources]")
+        fail(f"{config_path} and its included files have no [power.sources]")
     rails = {}
     for item in check["items"]:
         match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))

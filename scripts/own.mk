@@ -3,6 +3,7 @@
 FINAL_ODB     = $(ECO_RESULTS)/6_final.odb
 CHECK_ODB    ?= $(FINAL_ODB)
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
+SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
 OPENROAD_RUN  = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: own-checks link-skew clock-tree utilization scan-shift ir-report
@@ -30,7 +31,7 @@ utilization:
 	ODB_FILE=$(CHECK_ODB) $(OPENROAD_RUN) scripts/utilization.tcl
 
 scan-shift:
-	ODB_FILE=$(CHECK_ODB) bash scripts/scan_shift.sh $(BUILD)/scan_shift
+	ODB_FILE=$(CHECK_ODB) bash scripts/scan_shift.sh $(SCAN_SHIFT_DIR)
 
 # The drop per rail that sign-off found, with the feed points that it used.
 ir-report:

@@ -1,0 +1,491 @@
+# Convergent rounding as a functional ECO on release 1.0's final database. The start database, its constraints and
+# parasitics are copied into this variant as eco_start.*, and eco_patch.tcl is the patch that eco/cones.py wrote from
+# the netlists of release 1.0 and of the patched RTL.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source $::env(RESULTS_DIR)/eco_patch.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# START STATE
+# Every instance of release 1.0 keeps its place. Its status is restored once the new cells are legal. The pins of
+# every net are kept too, since only nets whose pins change are routed again.
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "PIN/[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+set start_status {}
+set start_places {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+set start_pins {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set start_pins [$net getName] [eco_net_pins $net]
+  }
+}
+puts "eco: [dict size $start_status] instances in release 1.0"
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# The database keeps a netlist name's brackets escaped.
+proc eco_db_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_iterm { inst_name pin_name } {
+  set inst [$::block findInst [eco_db_name $inst_name]]
+  if { $inst eq "NULL" } {
+    error "eco: no instance $inst_name in the database"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if { $iterm eq "NULL" } {
+    error "eco: no pin $pin_name on $inst_name"
+  }
+  return $iterm
+}
+
+# The net that a patch reference names: a new net, or the net on a driver pin or port of release 1.0.
+proc eco_net { reference } {
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      set net [$::block findNet $name]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $::block $name]
+      }
+      return $net
+    }
+    pin {
+      set net [[eco_iterm $name $pin] getNet]
+    }
+    port {
+      set net [[$::block findBTerm $name] getNet]
+    }
+    default {
+      error "eco: the patch references $reference, which this script does not connect"
+    }
+  }
+  if { $net eq "NULL" } {
+    error "eco: $reference is on no net"
+  }
+  return $net
+}
+
+# NEW CELLS
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master_name connections
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach connection $connections {
+    lassign $connection pin_name reference
+    [$inst findITerm $pin_name] connect [eco_net $reference]
+  }
+  lappend new_insts $inst
+}
+puts "eco: [llength $new_insts] cells added"
+
+# NEW REGISTERS
+# A register that the patch adds is the scan twin of its synthesized flop, as in release 1.0, and takes the clock
+# leaf and scan enable of the nearest bit of its own bus. It enters that bit's chain just ahead of it, so only that
+# bit's SI moves.
+proc eco_neighbour { name } {
+  if { ![regexp {^(.*)\[([0-9]+)\](.*)$} $name -> bus bit suffix] } {
+    error "eco: new register $name is not a bus bit"
+  }
+  set best ""
+  set best_distance 1e9
+  set prefix [eco_db_name "$bus\["]
+  foreach inst [$::block getInsts] {
+    if { [string first $prefix [$inst getName]] != 0 || ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [dict exists $::new_registers [$inst getName]] } {
+      continue
+    }
+    regexp {^([0-9]+)} [string range [$inst getName] [string length $prefix] end] -> other
+    if { abs($other - $bit) < $best_distance } {
+      set best $inst
+      set best_distance [expr { abs($other - $bit) }]
+    }
+  }
+  if { $best eq "" } {
+    error "eco: new register $name has no neighbour on its bus"
+  }
+  return $best
+}
+
+set new_registers {}
+foreach register $eco_registers {
+  dict set new_registers [eco_db_name [lindex $register 0]] 1
+}
+foreach register $eco_registers {
+  lassign $register netlist_name master_name connections
+  set name [eco_db_name $netlist_name]
+  if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavor] } {
+    error "eco: new register $name is a $master_name, which has no scan twin"
+  }
+  set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+  set neighbour [eco_neighbour $netlist_name]
+  set inst [odb::dbInst_create $block $master $name]
+  foreach connection $connections {
+    lassign $connection pin_name reference
+    if { [lindex $reference 0] eq "clock" } {
+      [$inst findITerm $pin_name] connect [[$neighbour findITerm CLK] getNet]
+    } else {
+      [$inst findITerm $pin_name] connect [eco_net $reference]
+    }
+  }
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  set chain_in [$neighbour findITerm SI]
+  [$inst findITerm SI] connect [$chain_in getNet]
+  $chain_in disconnect
+  $chain_in connect [[$inst findITerm QN] getNet]
+  $inst setLocation {*}[$neighbour getLocation]
+  lappend new_insts $inst
+  puts "eco: new register $name beside [$neighbour getName], ahead of it in its chain"
+}
+
+# ENDPOINTS
+# Each changed register input leaves its old cone for the new one.
+set dead_nets {}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint where reference
+  lassign $where kind inst_name pin_name
+  if { $kind ne "pin" } {
+    error "eco: endpoint $where is not a register or macro pin"
+  }
+  set iterm [eco_iterm $inst_name $pin_name]
+  lappend dead_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [eco_net $reference]
+}
+puts "eco: [llength $eco_endpoints] endpoints moved to the new cones"
+
+# SWEEP
+# A gate whose outputs drive nothing is removed, and its inputs are tried in turn. Registers, macros, the clock
+# tree and physical cells never are.
+proc eco_removable { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] ne "CORE" } {
+    return 0
+  }
+  if { [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set removed {}
+while { [llength $dead_nets] > 0 } {
+  set net [$block findNet [lindex $dead_nets 0]]
+  set dead_nets [lrange $dead_nets 1 end]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] || ![eco_removable $inst] } {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      set input_net [$input getNet]
+      if { [$input isInputSignal] && $input_net ne "NULL" } {
+        lappend dead_nets [$input_net getName]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    break
+  }
+  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $removed] dead cells removed"
+set removed_file [open $::env(RESULTS_DIR)/eco_removed.txt w]
+puts $removed_file [join [lsort $removed] "\n"]
+close $removed_file
+
+# PLACEMENT
+# Each new cell starts at the mean of the cells it connects to, found over a few passes, and the legalizer then
+# moves it to the nearest free sites. Release 1.0's cells are locked meanwhile, so none of them moves.
+proc eco_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set positions {}
+for { set pass 0 } { $pass < 8 } { incr pass } {
+  foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        set name [$neighbour getName]
+        if { $name eq [$inst getName] } {
+          continue
+        }
+        if { [dict exists $new_names $name] } {
+          if { ![dict exists $positions $name] } {
+            continue
+          }
+          lassign [dict get $positions $name] x y
+        } else {
+          lassign [eco_center $neighbour] x y
+        }
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        incr count
+      }
+    }
+    if { $count > 0 } {
+      dict set positions [$inst getName] [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+    }
+  }
+}
+
+set box_x0 1e12
+set box_y0 1e12
+set box_x1 -1e12
+set box_y1 -1e12
+foreach inst $new_insts {
+  if { ![dict exists $positions [$inst getName]] } {
+    error "eco: [$inst getName] connects to no placed cell"
+  }
+  lassign [dict get $positions [$inst getName]] x y
+  $inst setLocation [expr { int($x) }] [expr { int($y) }]
+  $inst setPlacementStatus PLACED
+  set box_x0 [expr { min($box_x0, $x) }]
+  set box_y0 [expr { min($box_y0, $y) }]
+  set box_x1 [expr { max($box_x1, $x) }]
+  set box_y1 [expr { max($box_y1, $y) }]
+}
+
+# Fill cells in the 3 um tiles around each new cell's start point make room for it. The rest of the fill stays.
+set tile [expr { 3 * [$block getDbUnitsPerMicron] }]
+set tiles {}
+foreach inst $new_insts {
+  lassign [dict get $positions [$inst getName]] x y
+  set tile_x [expr { int($x / $tile) }]
+  set tile_y [expr { int($y / $tile) }]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      dict set tiles [expr { $tile_x + $dx }],[expr { $tile_y + $dy }] 1
+    }
+  }
+}
+set removed_fill 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [eco_center $inst] x y
+  if { [dict exists $tiles [expr { int($x / $tile) }],[expr { int($y / $tile) }]] } {
+    odb::dbInst_destroy $inst
+    incr removed_fill
+  }
+}
+puts "eco: $removed_fill fill cells taken out around the new cells"
+
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {20 10}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_status $name] } {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+
+set moved 0
+foreach inst $new_insts {
+  lassign [dict get $positions [$inst getName]] x y
+  lassign [eco_center $inst] placed_x placed_y
+  set moved [expr { max($moved, abs($placed_x - $x) + abs($placed_y - $y)) }]
+}
+puts "eco: new cells placed, the farthest [format %.2f [expr { $moved / [$block getDbUnitsPerMicron] }]] um from its start point"
+
+# NETS TO ROUTE
+# A net is routed again if its pins changed or one of its cells moved. Every other net keeps its wires.
+set moved_cells {}
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && $place ne [list [$inst getLocation] [$inst getOrient]] } {
+    dict set moved_cells $name 1
+  }
+}
+set route_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr { ![dict exists $start_pins $name] || [dict get $start_pins $name] ne [eco_net_pins $net] }]
+  foreach iterm [$net getITerms] {
+    if { [dict exists $moved_cells [[$iterm getInst] getName]] } {
+      set changed 1
+    }
+  }
+  if { $changed } {
+    lappend route_nets $name
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: [dict size $moved_cells] start cells moved, [llength $route_nets] nets to route"
+set route_file [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
+puts $route_file [join [lsort $route_nets] "\n"]
+close $route_file
+
+global_route -end_incremental -allow_congestion
+
+# The router rips up every net that has guides, and track assignment reads every guide, so the nets that keep their
+# wires lose their guides.
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    $net clearGuides
+  }
+}
+
+# HELD WIRES
+# The router writes back every wire that it read. A copy of each routed net's wires is kept and put back wherever
+# the router left the geometry unchanged, so that a clock net keeps its own rule marks. The router reads a routed
+# net with a non-default rule at that rule's spacing on its tapered pin segments, and reports markers that it cannot
+# clear because the net has no guides, so the rule is taken off for the run.
+set held {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  lappend held $net $copy
+}
+set ndr_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && [$net getWire] ne "NULL" } {
+    lappend ndr_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 20 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route left $violations violations"
+foreach {net rule} $ndr_nets {
+  $net setNonDefaultRule $rule
+}
+
+# A wire as its segments, vias and patches. The decoder gives a patch only through output arguments, so the patch
+# rectangles are read from the raw opcodes (14 is RECT) in decoding order.
+proc eco_wire_shapes { wire } {
+  set rects {}
+  for { set i 0 } { $i < [$wire length] } { incr i } {
+    if { ([$wire getOpcode $i] & 0x1f) == 14 } {
+      lappend rects [list [$wire getData $i] [$wire getData [expr { $i + 1 }]] \
+        [$wire getData [expr { $i + 2 }]] [$wire getData [expr { $i + 3 }]]]
+    }
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $op in $paths } {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $previous ne "" && $point ne $previous } {
+        lappend shapes [list seg $layer {*}[lsort -dictionary [list $previous $point]]]
+      }
+      set previous $point
+    } elseif { $op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA } {
+      if { $op == $odb::dbWireDecoder_TECH_VIA } {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      lappend shapes [list via [$via getName] {*}$previous]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr { $layer eq $bottom ? [[$via getTopLayer] getName] : $bottom }]
+    } elseif { $op == $odb::dbWireDecoder_RECT } {
+      set rects [lassign $rects delta]
+      lassign $previous x y
+      lassign $delta dx1 dy1 dx2 dy2
+      lappend shapes [list rect $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] [expr { $x + $dx2 }] \
+        [expr { $y + $dy2 }]]
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+set rerouted {}
+foreach {net copy} $held {
+  set wire [$net getWire]
+  if { $wire ne "NULL" && [eco_wire_shapes $wire] ne [eco_wire_shapes $copy] } {
+    lappend rerouted [$net getName]
+    odb::dbWire_destroy $copy
+    continue
+  }
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  $copy attach $net
+}
+puts "eco: [llength $rerouted] nets that kept their pins were changed by the router: [lrange $rerouted 0 9]"
+
+# FILL
+filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_route.sdc
+if { $violations > 0 } {
+  error "eco: $violations routing violations left"
+}

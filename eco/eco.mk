@@ -18,7 +18,7 @@ ORFS_ROUND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: eco-src eco-synth eco-round eco-bench
+.PHONY: eco-src eco-synth eco-patch eco-round eco-views eco-bench
 
 # PATCHED COPY
 # design.json of the copy names the patched files from the project's root.
@@ -96,3 +96,9 @@ ROUND_OWN = CHECK_ODB=$(abspath $(ROUND_RESULTS))/6_final.odb SIGNOFF_OUT=$(BUIL
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ROUND_RESULTS)/6_final.gds
 	python3 eco/frozen_table.py $(ROUND_RESULTS)/eco_removed.txt $(ROUND_PATCH) signoff/$(TOP)_rounding.frozen.toml
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+ROUND_VIEWS_DIR := $(abspath $(BUILD)/views_rounding)
+
+eco-views: eco-round
+	$(call write_views,$(ORFS_ROUND),$(ROUND_RESULTS),$(ROUND_VIEWS_DIR))

@@ -94,16 +94,25 @@ $(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/eco.tcl $(FL
 eco: final $(ECO_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# Each corner's Liberty and SPEF come from a session of their own.
+# Each corner's Liberty and SPEF come from a session of their own, and each
+# mode's SDC at that corner from one more, which reads that SPEF. The recipe
+# takes the variant's ORFS command, its results and the views folder, and also
+# serves the rounding ECO (eco/eco.mk).
 VIEWS_DIR := $(abspath $(FLOW_DIR)/../build/views)
 
-views: eco
-	mkdir -p $(VIEWS_DIR)
+define write_views
+	mkdir -p $(3)
 	for corner in slow fast; do \
-		$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+		$(1) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEWS_DIR=$(3) || exit 1; \
+		for mode in func shift; do \
+			$(1) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+				CORNERS=$$corner VIEWS_DIR=$(3) VIEWS_MODE=$$mode || exit 1; \
+		done; \
 	done
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/brm_slice.v
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/brm_slice.gds
-	cp $(FLOW_DIR)/../constraints/func.sdc $(VIEWS_DIR)/brm_slice.sdc
-	cp $(FLOW_DIR)/../constraints/shift.sdc $(VIEWS_DIR)/brm_slice_shift.sdc
+	cp $(2)/6_final.v $(3)/brm_slice.v
+	cp $(2)/6_final.gds $(3)/brm_slice.gds
+endef
+
+views: eco
+	$(call write_views,$(ORFS_ECO),$(ECO_RESULTS),$(VIEWS_DIR))

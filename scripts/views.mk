@@ -1,6 +1,7 @@
 # HAND-OFF VIEW CHECKS
 # Each corner's Liberty model is read in a session of its own, at a small top that the check writes, and held to
-# doc/link_skew.rst. The same sessions check the LEF's pin sides and obstructions.
+# doc/link_skew.rst. The same sessions check the LEF's pin sides and obstructions. Each mode's SDC at each corner
+# must hold plain SDC alone and time the hand-off netlist as the mode SDC does (scripts/sdc_check.tcl).
 VIEWS_DIR       ?= $(abspath build/views)
 VIEWS_CHECK_DIR ?= $(BUILD)/views_check
 
@@ -11,6 +12,10 @@ check-views:
 	for corner in SS FF; do \
 		CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) \
 			sta -no_init -no_splash -exit scripts/liberty_check.tcl || status=1; \
+		for mode in func shift; do \
+			CORNER=$$corner MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+				sta -no_init -no_splash -exit scripts/sdc_check.tcl || status=1; \
+		done; \
 	done; \
 	exit $$status
 

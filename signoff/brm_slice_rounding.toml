@@ -19,3 +19,10 @@ build = "tclsh tests/cases/drop_link_arc.tcl build/views_rounding/brm_slice_slow
 command = "make check-views VIEWS_DIR=build/views_rounding"
 says = "blk_d2[5] has no core_clk arc"
 release = true
+
+[[fault]]
+name = "handoff_sdc_sources_a_file"
+build = "tclsh tests/cases/source_missing_file.tcl build/views_rounding/brm_slice_func_slow.sdc build/views_rounding/brm_slice_func_slow.sdc"
+command = "make check-views VIEWS_DIR=build/views_rounding"
+says = "invalid command name \"source\""
+release = true

@@ -380,6 +380,35 @@ def main():
             if name not in OUTPUT_PINS[cell_type] and not (instance in added_registers and name == "CLK"):
                 stack.extend(bits)
 
+    # OLD CONES
+    # The gates of the old netlist that feed only the changed registers die with the patch.
+    loads = defaultdict(list)
+    for instance, (cell_type, pins) in old.netlist.cells.items():
+        for name, bits in pins.items():
+            if name not in OUTPUT_PINS.get(cell_type, ()):
+                for bit in bits:
+                    loads[bit].append(instance)
+    for bit in port_bits(old.netlist, old.netlist.outputs):
+        loads[bit].append("port")
+    endpoint_cells = {instance for instance, _, _ in changed}
+    dead = set()
+    frontier = [old.driver[old.endpoints[endpoint]][0] for endpoint in changed
+                if old.driver.get(old.endpoints[endpoint], ("port",))[0] != "port"]
+    while frontier:
+        instance = frontier.pop()
+        if instance in dead or old.netlist.cells[instance][0] not in GATE_TYPES:
+            continue
+        cell_type, pins = old.netlist.cells[instance]
+        outputs = [bit for name, bits in pins.items() if name in OUTPUT_PINS[cell_type] for bit in bits]
+        if all(load in dead or (load in endpoint_cells and old.endpoints.get((load, "D", 0)) == bit)
+               for bit in outputs for load in loads[bit]):
+            dead.add(instance)
+            for name, bits in pins.items():
+                if name not in OUTPUT_PINS[cell_type]:
+                    frontier.extend(old.driver[bit][0] for bit in bits
+                                    if bit in old.driver and old.driver[bit][0] != "port")
+    print(f"cones: {len(dead)} gates of the old netlist feed only the changed registers")
+
     # PATCH
     internal = sorted({bits[0] for instance, cell_type, pins in cells for name, bits in pins.items()
                        if not (instance in added_registers and name == "CLK") and not bits[0].startswith("const:")}

@@ -74,14 +74,19 @@ $(ROUND_PATCH): eco/cones.py $(ROUND_REGISTERS) $(RELEASE_RESULTS)/1_2_yosys.v
 # stock final report and GDS steps follow.
 eco-round: $(ROUND_RESULTS)/6_final.gds
 
-$(ROUND_RESULTS)/6_final.gds: $(RELEASE_RESULTS)/6_final.odb $(ROUND_PATCH) eco/rounding.tcl eco/extract.tcl \
-		eco/timing.tcl $(FLOW_DIR)/eco_hold.tcl
+$(ROUND_RESULTS)/6_1_route.odb: $(RELEASE_RESULTS)/6_final.odb $(ROUND_PATCH) eco/rounding.tcl
 	mkdir -p $(ROUND_DIRS)
 	cp $(RELEASE_RESULTS)/6_final.odb $(ROUND_RESULTS)/eco_start.odb
 	cp $(RELEASE_RESULTS)/6_final.sdc $(ROUND_RESULTS)/eco_start.sdc
 	$(ORFS_ROUND) run RUN_SCRIPT=$(abspath eco/rounding.tcl) RUN_LOG_NAME_STEM=eco_round
+
+$(ROUND_RESULTS)/eco_route.spef: $(ROUND_RESULTS)/6_1_route.odb eco/extract.tcl
 	$(ORFS_ROUND) run RUN_SCRIPT=$(abspath eco/extract.tcl) RUN_LOG_NAME_STEM=eco_extract
+
+$(ROUND_RESULTS)/6_1_fill.odb: $(ROUND_RESULTS)/eco_route.spef eco/timing.tcl $(FLOW_DIR)/eco_hold.tcl
 	$(ORFS_ROUND) run RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=eco_timing
+
+$(ROUND_RESULTS)/6_final.gds: $(ROUND_RESULTS)/6_1_fill.odb
 	$(ORFS_ROUND) do-6_report
 	$(ORFS_ROUND) do-gds
 

@@ -343,8 +343,57 @@ foreach inst $new_insts {
 }
 puts "eco: new cells placed, the farthest [format %.2f [expr { $moved / [$block getDbUnitsPerMicron] }]] um from its start point"
 
+# A wire as its segments, vias and patches. The decoder gives a patch only through output arguments, so the patch
+# rectangles are read from the raw opcodes (14 is RECT) in decoding order.
+proc eco_wire_shapes { wire } {
+  set rects {}
+  for { set i 0 } { $i < [$wire length] } { incr i } {
+    if { ([$wire getOpcode $i] & 0x1f) == 14 } {
+      lappend rects [list [$wire getData $i] [$wire getData [expr { $i + 1 }]] \
+        [$wire getData [expr { $i + 2 }]] [$wire getData [expr { $i + 3 }]]]
+    }
+  }
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $op in $paths } {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $previous ne "" && $point ne $previous } {
+        lappend shapes [list seg $layer {*}[lsort -dictionary [list $previous $point]]]
+      }
+      set previous $point
+    } elseif { $op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA } {
+      if { $op == $odb::dbWireDecoder_TECH_VIA } {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      lappend shapes [list via [$via getName] [[$via getBottomLayer] getName] {*}$previous]
+      set bottom [[$via getBottomLayer] getName]
+      set layer [expr { $layer eq $bottom ? [[$via getTopLayer] getName] : $bottom }]
+    } elseif { $op == $odb::dbWireDecoder_RECT } {
+      set rects [lassign $rects delta]
+      lassign $previous x y
+      lassign $delta dx1 dy1 dx2 dy2
+      lappend shapes [list rect $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] [expr { $x + $dx2 }] \
+        [expr { $y + $dy2 }]]
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
 # NETS TO ROUTE
-# A net is routed again if its pins changed or one of its cells moved. Every other net keeps its wires.
+# A net is routed again if its pins changed or one of its cells moved, and also if its wires on M1 or M2, or its
+# vias from M1, cross a new cell, because the router cannot move a wire that keeps its place and the new cell's pins
+# need that room. Every other net keeps its wires.
 set moved_cells {}
 dict for {name place} $start_places {
   set inst [$block findInst $name]
@@ -352,7 +401,75 @@ dict for {name place} $start_places {
     dict set moved_cells $name 1
   }
 }
+set footprint_tile [$block getDbUnitsPerMicron]
+set halo [expr { $footprint_tile / 20 }]
+set footprints {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $halo }]
+  set y0 [expr { [$box yMin] - $halo }]
+  set x1 [expr { [$box xMax] + $halo }]
+  set y1 [expr { [$box yMax] + $halo }]
+  for { set tx [expr { $x0 / $footprint_tile }] } { $tx <= $x1 / $footprint_tile } { incr tx } {
+    for { set ty [expr { $y0 / $footprint_tile }] } { $ty <= $y1 / $footprint_tile } { incr ty } {
+      dict lappend footprints $tx,$ty [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+proc eco_crosses_new_cell { x0 y0 x1 y1 } {
+  for { set tx [expr { $x0 / $::footprint_tile }] } { $tx <= $x1 / $::footprint_tile } { incr tx } {
+    for { set ty [expr { $y0 / $::footprint_tile }] } { $ty <= $y1 / $::footprint_tile } { incr ty } {
+      if { ![dict exists $::footprints $tx,$ty] } {
+        continue
+      }
+      foreach box [dict get $::footprints $tx,$ty] {
+        lassign $box bx0 by0 bx1 by1
+        if { $x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc eco_wire_blocks { wire } {
+  foreach shape [eco_wire_shapes $wire] {
+    switch [lindex $shape 0] {
+      seg {
+        lassign $shape kind layer from to
+        if { $layer ni {M1 M2} } {
+          continue
+        }
+        lassign $from ax ay
+        lassign $to bx by
+        set box [list [expr { min($ax, $bx) }] [expr { min($ay, $by) }] [expr { max($ax, $bx) }] [expr { max($ay, $by) }]]
+      }
+      via {
+        lassign $shape kind via_name layer x y
+        if { $layer ne "M1" } {
+          continue
+        }
+        set box [list $x $y $x $y]
+      }
+      rect {
+        lassign $shape kind layer rx0 ry0 rx1 ry1
+        if { $layer ni {M1 M2} } {
+          continue
+        }
+        set box [list [expr { min($rx0, $rx1) }] [expr { min($ry0, $ry1) }] [expr { max($rx0, $rx1) }] [expr { max($ry0, $ry1) }]]
+      }
+    }
+    if { [eco_crosses_new_cell {*}$box] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set route_nets {}
+set crossing_nets 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -364,6 +481,10 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
+  if { !$changed && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" && [eco_wire_blocks [$net getWire]] } {
+    set changed 1
+    incr crossing_nets
+  }
   if { $changed } {
     lappend route_nets $name
     if { [$net getWire] ne "NULL" } {
@@ -371,7 +492,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco: [dict size $moved_cells] start cells moved, [llength $route_nets] nets to route"
+puts "eco: [dict size $moved_cells] start cells moved, [llength $route_nets] nets to route, $crossing_nets of them for crossing a new cell"
 set route_file [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
 puts $route_file [join [lsort $route_nets] "\n"]
 close $route_file
@@ -415,53 +536,6 @@ set violations [drt::detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"
 foreach {net rule} $ndr_nets {
   $net setNonDefaultRule $rule
-}
-
-# A wire as its segments, vias and patches. The decoder gives a patch only through output arguments, so the patch
-# rectangles are read from the raw opcodes (14 is RECT) in decoding order.
-proc eco_wire_shapes { wire } {
-  set rects {}
-  for { set i 0 } { $i < [$wire length] } { incr i } {
-    if { ([$wire getOpcode $i] & 0x1f) == 14 } {
-      lappend rects [list [$wire getData $i] [$wire getData [expr { $i + 1 }]] \
-        [$wire getData [expr { $i + 2 }]] [$wire getData [expr { $i + 3 }]]]
-    }
-  }
-  set shapes {}
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set layer ""
-  set previous ""
-  set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-    $odb::dbWireDecoder_VWIRE]
-  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
-    if { $op in $paths } {
-      set layer [[$decoder getLayer] getName]
-      set previous ""
-    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
-      set point [lrange [$decoder getPoint] 0 1]
-      if { $previous ne "" && $point ne $previous } {
-        lappend shapes [list seg $layer {*}[lsort -dictionary [list $previous $point]]]
-      }
-      set previous $point
-    } elseif { $op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA } {
-      if { $op == $odb::dbWireDecoder_TECH_VIA } {
-        set via [$decoder getTechVia]
-      } else {
-        set via [$decoder getVia]
-      }
-      lappend shapes [list via [$via getName] {*}$previous]
-      set bottom [[$via getBottomLayer] getName]
-      set layer [expr { $layer eq $bottom ? [[$via getTopLayer] getName] : $bottom }]
-    } elseif { $op == $odb::dbWireDecoder_RECT } {
-      set rects [lassign $rects delta]
-      lassign $previous x y
-      lassign $delta dx1 dy1 dx2 dy2
-      lappend shapes [list rect $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] [expr { $x + $dx2 }] \
-        [expr { $y + $dy2 }]]
-    }
-  }
-  return [lsort -unique $shapes]
 }
 
 set rerouted {}

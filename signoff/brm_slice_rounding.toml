@@ -12,6 +12,30 @@ synth = "build/flow/results/asap7/brm_slice/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/brm_slice/$variant/6_final.odb"
 gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
 
+# ECO TARGETS
+# Set from the patch before the ECO ran (eco_patch.tcl, and the run record's derivation): 781 cells, of which 12 are
+# registers, replace the 57 gates of release 1.0's netlist that fed only the changed registers, and the removed count
+# leaves a quarter more for buffers that the flow may have added to those cones. Threshold swaps add no cell, and no
+# cell of release 1.0 may move. The nets with changed pins are the patch's 781 new nets, the 271 nets of
+# release 1.0 that it reads, the nine D inputs, the new registers' clock, enable and chain nets and the inputs of the
+# removed gates, 1,118 when the patch was placed on a trial database, and at most as many neighbours that cross a new
+# cell may be routed again with them.
+[[goal]]
+figure = "cells_added"
+max = 781
+
+[[goal]]
+figure = "cells_removed"
+max = 70
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2236
+
 # FAULTS
 [[fault]]
 name = "dropped_link_arc"

@@ -1,22 +1,7 @@
 set tolerance 2.0   ;# ps, a wire's skew in the Liberty model against the skew table
 
-set failures 0
-
-proc report_item {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-16s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-16s %s" $name $detail]
-    incr failures
-  }
-}
-
-proc stop {name detail} {
-  report_item $name 0 $detail
-  puts "liberty_check: FAIL ($::failures items)"
-  exit 1
-}
+set check_name liberty_check
+source [file join [file dirname [info script]] check_items.tcl]
 
 # INPUTS
 # CORNER is SS, read from the slow Liberty, or FF, from the fast one, each in a session of its own. VIEWS_DIR holds

@@ -1,22 +1,7 @@
 set tolerance 0.01   ;# ps, worst slack with the hand-off SDC against the mode SDC
 
-set failures 0
-
-proc report_item {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-16s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-16s %s" $name $detail]
-    incr failures
-  }
-}
-
-proc stop {name detail} {
-  report_item $name 0 $detail
-  puts "sdc_check: FAIL ($::failures items)"
-  exit 1
-}
+set check_name sdc_check
+source [file join [file dirname [info script]] check_items.tcl]
 
 # INPUTS
 # CORNER is SS or FF and MODE is func or shift. VIEWS_DIR holds the hand-off views, and HANDOFF_SDC may name another

@@ -38,8 +38,9 @@ Views
      - ``brm_slice_slow.spef``, ``brm_slice_fast.spef``
      - Parasitics extracted from the final database
    * - SDC
-     - ``brm_slice.sdc``, ``brm_slice_shift.sdc``
-     - The block's constraints of modes ``func`` and ``shift``
+     - ``brm_slice_func_slow.sdc``, ``brm_slice_func_fast.sdc``, ``brm_slice_shift_slow.sdc``,
+       ``brm_slice_shift_fast.sdc``
+     - The block's constraints of modes ``func`` and ``shift`` at SS and FF, as plain SDC commands
 
 ``make views`` first needs the ECO database (``make eco``), and from a clean checkout that is the whole flow. Run
 ``closure-r1`` took 2 h 41 min to GDS at 14 threads, with other jobs sharing the machine during detailed routing.
@@ -47,15 +48,21 @@ Views
 Liberty view would get the slow corner's clock-to-output. Each session extracts the parasitics and writes that
 corner's SPEF, reads the functional constraints without their driving cells, removes the forwarded clocks, sets the
 source latency to zero so that the clock's insertion delay is carried in the arcs, and writes the timing model and
-the abstract. The netlist and GDS are then copied from the ECO variant and the SDC files from ``constraints/``.
+the abstract. One more session for each mode and corner loads the final database and that corner's SPEF, reads the
+mode's constraints as sign-off reads them and writes them back with ``write_sdc``. The netlist and GDS are then
+copied from the ECO variant.
 
 Points to note:
 
 - The two SPEF files of run ``closure-r1`` differ only in their date line, because the platform has one set of
   extraction rules.
-- The SDC files source the sign-off installation's ``sdc.tcl``, which measures the mean clock arrival at the block's
-  registers (see Port budgets). They describe the block alone, and the chip's constraints must restate the budgets
-  against the chip's clocks.
+- The SDC files stand alone. The constraints in ``constraints/`` count each port budget from the register nearest
+  the mean clock arrival (see Port budgets), which a procedure of the sign-off installation finds, and the written
+  files name that register's clock pin with ``-reference_pin``. The register differs by corner and mode, so each
+  corner has its own file. ``make check-views`` loads every file in a clean ``sta`` session with the block's netlist,
+  rejects any command that is not SDC, and requires the worst setup and hold slack of the mode's own constraints
+  within 0.01 ps. The files describe the block alone, and the chip's constraints must restate the budgets against the
+  chip's clocks.
 - In the Liberty models of run ``closure-r1`` every ``blk_dg`` and every ``blk_clkg`` pin has arcs from
   ``core_clk``, because ``flow/views.tcl`` removes the forwarded clocks from the model session. The models carry no
   forwarded clock, so the top must create ``fclk0`` to ``fclk3`` on the instance's ``blk_clkg`` pins, as the block's

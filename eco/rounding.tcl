@@ -393,7 +393,8 @@ proc eco_wire_shapes { wire } {
 # NETS TO ROUTE
 # A net is routed again if its pins changed or one of its cells moved, and also if its wires on M1 or M2, or its
 # vias from M1, cross a new cell, because the router cannot move a wire that keeps its place and the new cell's pins
-# need that room. Every other net keeps its wires.
+# need that room. That holds for clock nets too: in the first trial a clock leaf's M2 wire over a new register was
+# left as a short. Every other net keeps its wires.
 set moved_cells {}
 dict for {name place} $start_places {
   set inst [$block findInst $name]
@@ -481,7 +482,7 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
-  if { !$changed && [$net getWire] ne "NULL" && [$net getSigType] ne "CLOCK" && [eco_wire_blocks [$net getWire]] } {
+  if { !$changed && [$net getWire] ne "NULL" && [eco_wire_blocks [$net getWire]] } {
     set changed 1
     incr crossing_nets
   }

@@ -559,8 +559,10 @@ filler_placement -prefix ECOFILL_ $::env(FILL_CELLS)
 check_placement
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_1_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_route.sdc
+# A database with routing violations is kept for a look, under a name that no later step reads.
 if { $violations > 0 } {
+  write_db $::env(RESULTS_DIR)/6_1_route_failed.odb
   error "eco: $violations routing violations left"
 }
+write_db $::env(RESULTS_DIR)/6_1_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_route.sdc

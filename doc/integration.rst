@@ -5,9 +5,11 @@ Integration notes
 give what the chip needs to place, clock, power and test a slice. The ports and registers are in the interface note,
 and the pipeline, floorplan and derivations in the plan.
 
-The figures come from run ``closure-r1``, a clean ``make signoff`` on a fresh clone (flow at commit ``6ee9bc8``,
-ECO to sign-off at ``66bec46``), unless a row names another run. Its verdict is ``SIGNOFF PASS`` with 28 checks
-passed, and every own check passes, so the block is signed off. The slew at the ``scan_en`` pins of ``brm_csr``, the
+These notes describe release 1.0. The figures come from run ``closure-r1``, a clean ``make signoff`` on a fresh clone
+(flow at commit ``6ee9bc8``, ECO to sign-off at ``66bec46``), unless a row names another run. Its verdict is
+``SIGNOFF PASS`` with 28 checks passed, and every own check passes, so the block is signed off. Run ``rounding-r1``
+rebuilt the same database and gave the same verdict and figures. Release 1.1, which changes the rounding of the dose
+levels, is in progress, and its changes for the chip will be added here from its own run. The slew at the ``scan_en`` pins of ``brm_csr``, the
 open item of run ``signoff-r1``, is closed by the flow's ``scan_en`` tree (see Test).
 
 Views

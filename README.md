@@ -25,6 +25,32 @@ Liberty models at SS and FF, the netlist, SPEF at SS and FF, and the SDC of each
 (`doc/link_skew.rst`, generated from `closure-r1`). The integration notes (`doc/integration.rst`) describe the views,
 clocks, port budgets, link, resets, scan and power for the chip.
 
+## Release 1.1, in progress
+
+Release 1.1 is release 1.0 with convergent rounding of the dose levels (interface specification, Dose processing),
+made as a functional ECO on release 1.0's signed-off database. It is not finished and not signed off.
+
+- `eco/convergent_rounding.patch` changes `brm_out`, the reference model and the testbench in a copy
+  (`make eco-src`). The frozen RTL, model, testbench, constraints and flow scripts stay as they are, and
+  `make signoff` still rebuilds release 1.0.
+- `eco/cones.py` finds the registers whose next state changed by comparing the two RTL designs (9 of 9,110, the LSB
+  of each lane's level and of the rounded full scale, plus 12 new registers that carry full scale's bits 2:0), and
+  takes their cones from the patched RTL's netlist: 781 cells in place of 57 gates of release 1.0's netlist.
+- `eco/rounding.tcl` adds them to a copy of release 1.0's final database in the flow variant `rounding`, places them
+  in gaps beside their cones with every release 1.0 cell locked, and routes only the nets whose pins changed and
+  those that cross a new cell. `eco/timing.tcl` then mends timing by threshold swaps.
+- `signoff/brm_slice_rounding.toml` is the ECO's sign-off configuration: the same locked limits, a `[frozen]` table
+  against release 1.0's final database with the removed gates and new registers excepted, `equiv` against the
+  patched RTL's netlist, the patched bench, and the ECO's targets as goals. CI runs its lock, design and bench checks.
+
+Run `rounding-r1` rebuilt release 1.0's database from a fresh clone (commit `31993d1`) with the figures of
+`closure-r1`, and `signoff run signoff/brm_slice.toml` gave `SIGNOFF PASS` on it again at commit `20f181f`, with every
+own check passing. The patched bench passes and fails as it must (release 1.0's RTL fails it, and release 1.0's bench
+fails on the patched RTL). The ECO's detailed route is not clean yet: the second attempt left 10 markers where new
+registers sit under clock wires, and the third attempt, which also routes those clock nets again, was running at this
+commit. Extraction, timing repair, the ECO's sign-off, release 1.1's views and skew table, and the release runs are
+still to come.
+
 ## Targets and results
 
 Figures are from run `closure-r1`: a clean `make signoff` from a fresh clone and an empty build folder, whose flow
@@ -88,8 +114,10 @@ Open:
 - The sign-off DRC ran on 65 of the die's 325 windows, as the command draws them.
 - All SRAM timing and power rest on the platform's abstract views and on the specification's macro power, so those
   figures are estimates.
-- The hand-off SDC files source the sign-off installation's `sdc.tcl` for the registers' mean clock arrival, and the
-  GDS holds the SRAMs as empty cells for the chip to merge (integration notes, Views).
+- The GDS holds the SRAMs as empty cells for the chip to merge (integration notes, Views).
+- Release 1.1 (above): the ECO's detailed route, its timing repair and sign-off, its views and the release runs. The
+  ECO configuration's `equiv` is expected to leave the solver's multiplier stages undecided, since ABC mapped the
+  patched RTL afresh and the ECO keeps release 1.0's gates there (`rounding-r1`).
 
 ## Layout of the repository
 
@@ -99,9 +127,10 @@ Open:
 | `tb/`, `model/` | self-checking testbench, reference model, macro models and the Murphi models of the bank protocol |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD-flow-scripts configuration and the Tcl hooks (floorplan, pins, macros, power grid, scan) |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `eco/` | the rounding ECO of release 1.1: the patch, the cone finder, the ECO scripts and their make rules |
+| `signoff/` | sign-off configurations of release 1.0 and of the rounding ECO, the part both include, locked limits and the list of open items |
 | `scripts/` | the project's own checks and proofs |
-| `tests/cases/` | inputs that the own checks are tried on: a script that takes one link arc out of a Liberty model, and the two `clear_all` mutants of the proof as patches |
+| `tests/cases/` | inputs that the own checks are tried on: a script that takes one link arc out of a Liberty model, one that makes a hand-off SDC source a missing file, and the two `clear_all` mutants of the proof as patches |
 | `doc/` | specification (`plan.rst`), interface, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -109,7 +138,7 @@ Open:
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, OpenROAD, OpenSTA, Yosys with `read_slang`, SymbiYosys with ABC (for `make mutant-proofs`), Verilator 5,
-Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian package).
+Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` only, rumur (Debian package).
 
 ## Use
 
@@ -122,11 +151,14 @@ Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian package).
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow up to each stage, in `build/flow/` |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`), in the flow variant `eco` that sign-off reads |
-| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC |
-| `make signoff` | the flow to GDS, the views, a whole `signoff run` and the own checks (hours; outside CI) |
+| `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlist, and the SDC of each mode at each corner as plain SDC |
+| `make eco-src`, `make eco-bench` | the patched copy of RTL, model and testbench in `build/eco/`, and the ECO configuration's lock, design and bench checks on it |
+| `make eco-synth`, `make eco-patch`, `make eco-round`, `make eco-views` | the rounding ECO: the patched RTL's synthesis, the changed registers and their cones, the ECO on release 1.0's database in the variant `rounding`, and release 1.1's views in `build/views_rounding/` |
+| `make eco-frozen-table` | `signoff/brm_slice_rounding.frozen.toml` written again from the ECO's results |
+| `make signoff` | the flow to GDS, the views, a whole `signoff run` and the own checks, for release 1.0 and then for the rounding ECO (hours; outside CI) |
 | `make own-checks` | link skew table, clock insertion and skew, utilization and SLVT share, scan shift through every chain, the four-state reset simulation and the IR drop per rail with its feed points |
 | `make macro-views` | the SRAM Liberty that sign-off reads, without the platform's stand-in power |
 | `make coverage` | line and branch coverage of the bench |
-| `make check-views` | each corner's Liberty model read at a small top and held to the link skew table, with the LEF's pin sides and obstructions |
+| `make check-views` | each corner's Liberty model read at a small top and held to the link skew table, with the LEF's pin sides and obstructions, and each hand-off SDC held to plain SDC commands and to its mode's worst slacks (`VIEWS_DIR` names another views folder) |
 | `make link-skew-table RUN_NAME=...` | `doc/link_skew.rst` from the link skew figures of a run |
 | `make mutant-proofs` | the bank write order check (`make bank-order`) and the equivalence proof of the `clear_all` mutant (`make clear-all-proof`); about 14 minutes, outside CI |

@@ -12,6 +12,26 @@ rebuilt the same database and gave the same verdict and figures. Release 1.1, wh
 levels, is in progress, and its changes for the chip will be added here from its own run. The slew at the ``scan_en`` pins of ``brm_csr``, the
 open item of run ``signoff-r1``, is closed by the flow's ``scan_en`` tree (see Test).
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the rounding of the dose levels (interface note, Dose processing), made as an ECO on release
+1.0's database. It is built but not yet released (README). Run ``rounding-r1`` gives these differences for the chip,
+each against release 1.0 on the same build:
+
+- Pins: none. The frozen check found the ports, pin shapes, pin order and outline unchanged, and no cell of release
+  1.0 moved.
+- Cells: 781 added (12 of them registers) and 52 removed, so 58,916 cells are placed. The 12 registers join scan
+  chains, each just ahead of the bit of its own bus, so the chains hold 8,978 flops.
+- Timing arcs: the Liberty models of release 1.1 lie within 1.26 ps (SS) and 0.68 ps (FF) of the skew table, as
+  release 1.0's do. From sign-off's parasitics, no wire's data-to-clock skew moved by more than 0.01 ps at either
+  corner. The group clocks arrive up to 2.1 ps later at SS and 1.4 ps later at FF, and the ``core_clk`` insertion delay
+  grew from 304.8 to 307.2 ps at SS, from 185.2 to 185.9 ps at FF and from 226.9 to 229.5 ps at TT, because the clock
+  leaves that feed the new registers, and clock wires over new cells, were routed again.
+- Slack: worst ``func`` setup +4.75 ps at SS (+4.22 in release 1.0) and worst hold +3.43 ps at FF (+1.47).
+- Power: 48.650 mW at TT against 48.587 mW, and the worst static drop 1.7239% on VSS against 1.7236%.
+- Views: release 1.1's views are in ``build/views_rounding/`` (``make eco-views``), with the same files as below.
+
 Views
 -----
 

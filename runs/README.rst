@@ -181,15 +181,15 @@ The record of each run is the file of its name.
      - 
      - 
    * - ``rounding-r1``
-     - ``31993d1`` (release 1.0 rebuilt), ``20f181f`` (its sign-off), ``67f64fe`` to ``1a1470f`` (ECO)
-     - release 1.0: ``SIGNOFF PASS`` (28 passed), own checks pass; rounding ECO: detailed route of attempt 2 left 10
-       markers
-     - +4.2 (SS, release 1.0)
+     - ``31993d1`` (release 1.0 rebuilt), ``20f181f`` (its sign-off), ``67f64fe`` to ``4b69893`` (ECO)
+     - release 1.0: ``SIGNOFF PASS`` (28 passed), own checks pass; rounding ECO: 28 passed, ``equiv`` failed (209
+       registers undecided, pending as a fault of the command)
+     - ECO +4.75 (SS)
      - 0
-     - +10.2 (SS), +1.5 (FF), release 1.0
+     - ECO +10.2 (SS), +3.4 (FF)
      - 0
-     - ECO attempt 2: 10 router markers
-     - release 1.0 58,187 cells; ECO +781, -52
+     - ECO: 0 router markers; drc 0; lvs pass
+     - ECO 58,916 cells (+781, -52), 8,292.3
    * - ``ci-r3``
      - ``93e5db6``
      - CI with the ECO's bench, beside the ECO's route: 24 min 39 s, ``check: 8 passed, 0 failed``

@@ -112,8 +112,17 @@ Three attempts were made, all at 14 threads (8 for the first).
        new registers (``u_solver.s5_fs[1]``, ``u_xbar.skid_slot[79]``) sit beside clock leaves of the solver lanes
        (``clknet_leaf_115_core_clk_regs``, the ``stage_clk`` trees) and the ``scan_en`` tree
    * - 3
-     - as 2, with clock nets that cross a new cell routed again too
-     - running when this record was written; see below
+     - as 2, with clock nets that cross a new cell routed again too (commit ``4b69893``)
+     - ``eco: 0 start cells moved, 1814 nets to route, 696 of them for crossing a new cell``; 2,174, 166, then 2 and 0
+       markers; ``eco: detailed route left 0 violations``, ``eco: 2 nets that kept their pins were changed by the
+       router: _39354_ {u_xbar.in_slot\[6\]}``. The detailed route took 28 min 43 s of the session's 37 minutes.
+
+After attempt 3, ``eco/timing.tcl`` read the parasitics that ``eco/extract.tcl`` wrote and found nothing to mend
+(``eco: setup round 0, 0 endpoints under 2.0 ps``, ``eco: round 0, 0 hold endpoints under 2.0 ps``, worst slack
++5.67 ps setup and +3.11 ps hold over both corners with the flow's extraction), and the stock final report and GDS
+steps followed.
+
+.. image:: rounding-r1.png
 
 Each attempt placed the same cells: 769 gates and 12 registers added, 52 dead gates removed (the netlist's count was
 57, since the flow had taken out some of its buffers), 5,419 fill cells taken out, every new cell within 8 um of its
@@ -124,7 +133,7 @@ size of the change, so an attempt takes about 40 minutes with other jobs on the 
 The targets of the ECO configuration (``signoff/brm_slice_rounding.toml``) were set from the patch before attempt 2:
 at most 781 cells added (the patch, since threshold swaps add none), at most 70 removed (the old netlist's 57 with a
 quarter more for buffers of the flow), no cell moved, and at most 2,236 nets routed again (1,118 with changed pins in
-attempt 1, and as many neighbours again). Attempt 2 would count 1,773 nets routed plus 150 patched, inside that bound.
+attempt 1, and as many neighbours again).
 
 Sign-off of release 1.0 on the same build
 -----------------------------------------
@@ -137,17 +146,85 @@ and ``make own-checks`` (the first half of ``make signoff``) ran at commit ``20f
 The figures equal those of run ``closure-r1``: setup +4.224 ps and hold +1.47 ps, 48.587 mW, IR drop 1.34% on VDD
 and 1.72% on VSS, utilization 56.6% with 11.8% SLVT cells, clock insertion and skew 304.8 and 44.2 ps at SS, link
 skew within limits at SS and FF, 16 chains shifted with no error, and the four-state reset check passing.
-``runs/signoff.csv`` came out unchanged. The hand-off SDC files written by the new views sessions gave, in
-``sdc_check``, the worst slacks of the mode constraints to within 0.0000 ps at SS and FF in both modes.
+``runs/signoff.csv`` came out unchanged. ``make check-views`` then passed on these views: the Liberty models within
+1.26 ps of the skew table at SS, and each of the four stand-alone SDC files with only SDC commands (2,716 calls in
+``func``, 2,524 in ``shift``) and the worst setup and hold slacks of its mode's constraints to 0.0000 ps, for example
+``+727.584 ps against +727.584 ps with constraints/shift.sdc at FF``. The same check failed on a copy of the SS
+``func`` file that sources a missing file (``FAIL plain sdc ... invalid command name "source"``).
+
+Sign-off of the ECO
+-------------------
+
+``make eco-views``, then ``signoff run signoff/brm_slice_rounding.toml --out build/signoff/brm_slice_rounding -j 10
+--record`` at commit ``4b69893`` (the configuration and ``[frozen]`` table of ``93e5db6``)::
+
+    ERROR equiv        5 of 6 items passed, 888 s
+            error registers: 209 of 8978 registers' next states are undecided: u_solver.lanes[0].lane_unit.s2_base[0], ...
+    PASS  frozen       7 of 7 items passed, 417 s
+    PASS  goals        18 of 18 items passed, 0 s
+    SIGNOFF FAIL brm_slice_rounding (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, the patched bench on the RTL and on both netlists, routing, DRC and LVS included. The frozen
+check found no change to ports, clock tree, pins, their order, outline or placement beyond the 52 removed gates and the
+12 new registers of its table, and counted 781 cells added, 52 removed, 0 resized, 0 moved and 1,805 nets routed
+again, inside the targets. ``equiv`` proved the nine changed registers and the 12 new ones equal to the patched RTL's
+netlist and found no register that differs. The 209 undecided registers are the solver's multiplier stages
+(``u_solver.lanes[*].lane_unit.s2_*`` and ``u_solver.s2_flags``), which the ECO did not touch: ABC mapped them
+afresh in the patched RTL's netlist, and the check's effort is fixed (``&fraig -x -C 1000``). The same 208 lane
+registers and ``s2_flags`` were undecided in a trial between release 1.0's synthesized netlist and the patched one.
+The item stands in ``signoff/pending`` with a reason that starts with ``tool:``. The stand-in is ``eco/cones.py
+registers``, which proves the next state of 9,101 of the 9,110 RTL registers unchanged between release 1.0 and the
+patched copy, with release 1.0's own ``equiv`` on the same gates.
+
+.. list-table:: Release 1.0 and the ECO on one build, from each configuration's sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO
+   * - Cells placed, logic cells
+     - 58,187, 48,692
+     - 58,916, 49,017
+   * - Cell area, wire length
+     - 8,211.2 um2, 390,818 um
+     - 8,292.3 um2, 398,243 um
+   * - ``func`` setup SS, TT, FF (ps)
+     - +4.22, +13.65, +17.42
+     - +4.75, +13.65, +17.42
+   * - ``func`` hold SS, TT, FF (ps)
+     - +10.23, +7.89, +1.47
+     - +10.23, +9.85, +3.43
+   * - ``shift`` setup SS, TT, FF (ps)
+     - +552.82, +667.08, +727.58
+     - +552.82, +667.08, +727.58
+   * - ``shift`` hold SS, TT, FF (ps)
+     - +11.32, +7.89, +1.47
+     - +10.63, +9.85, +3.43
+   * - Power at TT, leakage
+     - 48.587 mW, 0.141 mW
+     - 48.650 mW, 0.145 mW
+   * - Worst IR drop (VSS)
+     - 1.7236%, 12.065 mV
+     - 1.7239%, 12.067 mV
+   * - Port skew, clock skew
+     - 22.5 ps, 43.4 ps
+     - 22.4 ps, 44.1 ps
+
+The own checks then ran on the ECO's database, parasitics and patched RTL (``make own-checks`` with the ECO's
+variables, as ``make signoff`` gives them), and all passed: utilization 56.9% with 12.1% SLVT cells; ``core_clk``
+insertion and skew 307.2 and 44.2 ps at SS, 229.5 and 33.3 ps at TT, 185.9 and 27.6 ps at FF; link skew within limits
+at SS and FF; 16 chains shifted with no error, chains 8, 9 and 10 now 555, 557 and 559 flops long (553 each in release
+1.0); the four-state reset check on the patched RTL; IR drop 1.33% on VDD and 1.72% on VSS. Against release 1.0's
+figures on the same build, no wire's data-to-clock skew moved by more than 0.01 ps at SS or FF, and the group clocks
+arrive up to 2.1 ps later at SS and 1.4 ps later at FF. ``make link-skew-table RUN_NAME=rounding-r1`` wrote the skew
+table from the ECO's figures, equal to the old one but for its header, and ``make check-views`` on release 1.1's
+views (``build/views_rounding``) passed against the old table with the same largest differences as release 1.0's
+views (1.26 ps at SS, 0.68 ps at FF) and all four SDC files.
 
 Not done yet
 ------------
 
-- Attempt 3 of the ECO, then its extraction, threshold-swap timing repair (``eco/timing.tcl``), final report and GDS.
-- The ECO configuration's sign-off, release 1.1's views and skew table, and ``signoff run --release`` on both
-  configurations.
-- The ECO configuration's ``equiv`` compares the final netlist with the patched RTL's netlist, which ABC mapped afresh.
-  A trial of that check between release 1.0's synthesized netlist and the patched one (``--only equiv``) found the
-  nine changed registers and the 12 new ones, and left 208 registers of the solver lanes' multiplier stages
-  undecided at its conflict limit, although their RTL is unchanged. The ECO keeps release 1.0's mapping of those
-  stages, so the same points are expected to stay undecided there.
+- ``signoff run --release`` on both configurations from one build, and ``make signoff`` as one command: here its two
+  halves ran as separate commands at the commits named above. With the ``equiv`` item open, the ECO configuration's
+  release run cannot pass.
+- ``make mutant-proofs`` on the patched copy.

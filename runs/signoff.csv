@@ -16,3 +16,20 @@ brm_slice,setup_slack_ns,0.004224
 brm_slice,synth_cells,53776
 brm_slice,timed_endpoints,39495
 brm_slice,wire_length_um,390818
+brm_slice_rounding,bench_latency_cycles,13
+brm_slice_rounding,bench_shot_cycles,514
+brm_slice_rounding,cell_area_um2,8292.3
+brm_slice_rounding,core_area_um2,28742.4
+brm_slice_rounding,die_area_um2,30851.3
+brm_slice_rounding,die_aspect,2
+brm_slice_rounding,excepted_endpoints,996
+brm_slice_rounding,exceptions,25
+brm_slice_rounding,hold_slack_ns,0.003431
+brm_slice_rounding,max_delays_ns,0.89
+brm_slice_rounding,multicycles,-1
+brm_slice_rounding,period_ns,0.892857
+brm_slice_rounding,power_mw,48.6496
+brm_slice_rounding,setup_slack_ns,0.00475
+brm_slice_rounding,synth_cells,54063
+brm_slice_rounding,timed_endpoints,39543
+brm_slice_rounding,wire_length_um,398243

@@ -28,7 +28,8 @@ clocks, port budgets, link, resets, scan and power for the chip.
 ## Release 1.1, in progress
 
 Release 1.1 is release 1.0 with convergent rounding of the dose levels (interface specification, Dose processing),
-made as a functional ECO on release 1.0's signed-off database. It is not finished and not signed off.
+made as a functional ECO on release 1.0's signed-off database. Its database is built, and its sign-off has one open
+item, so it is not signed off and not released.
 
 - `eco/convergent_rounding.patch` changes `brm_out`, the reference model and the testbench in a copy
   (`make eco-src`). The frozen RTL, model, testbench, constraints and flow scripts stay as they are, and
@@ -37,19 +38,22 @@ made as a functional ECO on release 1.0's signed-off database. It is not finishe
   of each lane's level and of the rounded full scale, plus 12 new registers that carry full scale's bits 2:0), and
   takes their cones from the patched RTL's netlist: 781 cells in place of 57 gates of release 1.0's netlist.
 - `eco/rounding.tcl` adds them to a copy of release 1.0's final database in the flow variant `rounding`, places them
-  in gaps beside their cones with every release 1.0 cell locked, and routes only the nets whose pins changed and
-  those that cross a new cell. `eco/timing.tcl` then mends timing by threshold swaps.
+  in gaps beside their cones with every release 1.0 cell locked, removes the 52 gates left dead, and routes again
+  only the nets whose pins changed and those whose M1 or M2 wires cross a new cell. `eco/timing.tcl` mends timing by
+  threshold swaps, and found nothing to mend.
 - `signoff/brm_slice_rounding.toml` is the ECO's sign-off configuration: the same locked limits, a `[frozen]` table
   against release 1.0's final database with the removed gates and new registers excepted, `equiv` against the
   patched RTL's netlist, the patched bench, and the ECO's targets as goals. CI runs its lock, design and bench checks.
 
-Run `rounding-r1` rebuilt release 1.0's database from a fresh clone (commit `31993d1`) with the figures of
-`closure-r1`, and `signoff run signoff/brm_slice.toml` gave `SIGNOFF PASS` on it again at commit `20f181f`, with every
-own check passing. The patched bench passes and fails as it must (release 1.0's RTL fails it, and release 1.0's bench
-fails on the patched RTL). The ECO's detailed route is not clean yet: the second attempt left 10 markers where new
-registers sit under clock wires, and the third attempt, which also routes those clock nets again, was running at this
-commit. Extraction, timing repair, the ECO's sign-off, release 1.1's views and skew table, and the release runs are
-still to come.
+In run `rounding-r1` a fresh clone (commit `31993d1`) rebuilt release 1.0's database with the figures of `closure-r1`,
+and release 1.0's configuration gave `SIGNOFF PASS` (28 passed) on it again, with every own check passing. On the
+same build the ECO added 781 cells, removed 52, moved none and routed 1,805 nets again, and its configuration gave 28
+checks passed and one failed: `equiv` left 209 registers of the solver's multiplier stages undecided at its fixed
+effort and found none that differs. Those stages are release 1.0's gates, untouched by the ECO, and ABC mapped them
+afresh in the patched RTL's netlist. The item stands in `signoff/pending` as a fault of the command, and the RTL
+proof of `eco/cones.py registers` stands in for it. Release 1.1's views are built in `build/views_rounding/`, and
+`make check-views` passes on them (link arcs within 1.26 ps of the skew table at SS and 0.68 ps at FF, as release
+1.0's). The release runs of both configurations are still to come.
 
 ## Targets and results
 
@@ -115,9 +119,9 @@ Open:
 - All SRAM timing and power rest on the platform's abstract views and on the specification's macro power, so those
   figures are estimates.
 - The GDS holds the SRAMs as empty cells for the chip to merge (integration notes, Views).
-- Release 1.1 (above): the ECO's detailed route, its timing repair and sign-off, its views and the release runs. The
-  ECO configuration's `equiv` is expected to leave the solver's multiplier stages undecided, since ABC mapped the
-  patched RTL afresh and the ECO keeps release 1.0's gates there (`rounding-r1`).
+- Release 1.1 (above): the `equiv` item of the ECO configuration (209 registers undecided, `signoff/pending`), the
+  skew table from the ECO's parasitics, `make mutant-proofs` on the patched copy, and the release runs of both
+  configurations from one build (`rounding-r1`).
 
 ## Layout of the repository
 

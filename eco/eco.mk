@@ -18,7 +18,7 @@ ORFS_ROUND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: eco-src eco-synth eco-patch eco-round eco-views eco-bench
+.PHONY: eco-src eco-synth eco-patch eco-round eco-views eco-bench eco-mutant-proofs
 
 # PATCHED COPY
 # design.json of the copy names the patched files from the project's root.
@@ -30,6 +30,13 @@ $(ECO_DESIGN): $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 	cp -r rtl tb model design.json $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) <$(ECO_PATCH)
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json >$@
+
+# MUTANT PROOFS
+# scripts/proofs.mk's two answers to the surviving mutants, on the patched copy: the clear_all trailer-kind mutant
+# patched into the copy's brm_out, and the bench with the bank write order check built from the copy.
+eco-mutant-proofs: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory mutant-proofs PROOF_RTL=$(ECO_SRC)/rtl PROOF_SRC=$(ECO_SRC) \
+		PROOF_DESIGN=$(ECO_DESIGN) PROOF_DIR=$(BUILD)/proofs_rounding BANK_DIR=$(BUILD)/bank_order_rounding
 
 # SYNTHESIS
 # The flow's own synthesis of the patched RTL, in a variant of its own.

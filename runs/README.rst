@@ -199,3 +199,13 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``proofs-r2``
+     - patched copy of ``8bc0df8``
+     - ``make eco-mutant-proofs``: clear_all mutant proved equal and the bank write order check passes on release
+       1.1's patched RTL and bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -3,9 +3,13 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The sign-off bench with its bank write order check, on the RTL.
-# RTL_DIR may name a modified copy of rtl/, to see the check fail.
+# RTL_DIR may name a modified copy of rtl/, to see the check fail. SRC_DIR names the folder that holds model/ and tb/,
+# and DESIGN_JSON the design file, so that the check can run on the ECO's patched copy.
 folder=${1:-build/bank_order}
 rtl_dir=${RTL_DIR:-rtl}
+src_dir=${SRC_DIR:-.}
+design_json=${DESIGN_JSON:-design.json}
+[ -f "$design_json" ] || { echo "bank_order: FAIL ($design_json not found)"; exit 1; }
 rm -rf "$folder"
 mkdir -p "$folder"
 
@@ -15,9 +19,9 @@ fail() {
 }
 
 command -v verilator > /dev/null || fail "verilator not found"
-mapfile -t runs < <(python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")')
-[ ${#runs[@]} -gt 0 ] || fail "no runs found in design.json"
-mapfile -t rtl_files < <(python3 -c 'import json; print(*json.load(open("design.json"))["files"], sep="\n")' \
+mapfile -t runs < <(python3 -c 'import json; print(*json.load(open("'"$design_json"'"))["bench"]["plusargs"], sep="\n")')
+[ ${#runs[@]} -gt 0 ] || fail "no runs found in $design_json"
+mapfile -t rtl_files < <(python3 -c 'import json; print(*json.load(open("'"$design_json"'"))["files"], sep="\n")' \
   | sed "s|^rtl/|$rtl_dir/|")
 period_ns=0.892857
 
@@ -34,8 +38,8 @@ MODEL
 verilator --binary --timing --timescale 1ns/1ps -j 4 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
   -DBRM_TB_BANK_ORDER --top-module brm_slice_tb --Mdir "$folder/obj" -o bench \
-  "${rtl_files[@]}" "$folder/icg_model.sv" model/fakeram_256x128.sv model/fakeregfile_128x64.sv \
-  model/brm_ref_pkg.sv tb/brm_slice_tb.sv > "$folder/build.log" 2>&1 \
+  "${rtl_files[@]}" "$folder/icg_model.sv" "$src_dir/model/fakeram_256x128.sv" "$src_dir/model/fakeregfile_128x64.sv" \
+  "$src_dir/model/brm_ref_pkg.sv" "$src_dir/tb/brm_slice_tb.sv" > "$folder/build.log" 2>&1 \
   || fail "build failed, see $folder/build.log"
 
 failed=0

@@ -35,12 +35,12 @@ module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, outp
 endmodule
 
 [files]
-@ROOT@/rtl/brm_clock_gate.sv
-@ROOT@/rtl/brm_solver_mult.sv
-@ROOT@/rtl/brm_solver_lane.sv
-@ROOT@/rtl/brm_solver.sv
-@ROOT@/rtl/brm_rast_if.sv
-@ROOT@/rtl/brm_xbar.sv
-@ROOT@/rtl/brm_out.sv
+@RTL@/brm_clock_gate.sv
+@RTL@/brm_solver_mult.sv
+@RTL@/brm_solver_lane.sv
+@RTL@/brm_solver.sv
+@RTL@/brm_rast_if.sv
+@RTL@/brm_xbar.sv
+@RTL@/brm_out.sv
 @ROOT@/scripts/clear_all_miter.sv
 @PROOF_DIR@/brm_out_mutant.sv

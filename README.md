@@ -166,3 +166,4 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make check-views` | each corner's Liberty model read at a small top and held to the link skew table, with the LEF's pin sides and obstructions, and each hand-off SDC held to plain SDC commands and to its mode's worst slacks (`VIEWS_DIR` names another views folder) |
 | `make link-skew-table RUN_NAME=...` | `doc/link_skew.rst` from the link skew figures of a run |
 | `make mutant-proofs` | the bank write order check (`make bank-order`) and the equivalence proof of the `clear_all` mutant (`make clear-all-proof`); about 14 minutes, outside CI |
+| `make eco-mutant-proofs` | both on release 1.1's patched copy of RTL, model and bench; 11 minutes in run `proofs-r2`, outside CI |

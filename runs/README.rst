@@ -209,3 +209,13 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``equiv-r1``
+     - build of ``rounding-r1``, configurations of ``8bc0df8``
+     - release 1.0: ``SIGNOFF PASS`` (29 passed); the ECO's ``equiv`` alone: 209 registers undecided, 93 with
+       ``patience = 4`` (conflict limit reached)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -170,7 +170,8 @@ check found no change to ports, clock tree, pins, their order, outline or placem
 again, inside the targets. ``equiv`` proved the nine changed registers and the 12 new ones equal to the patched RTL's
 netlist and found no register that differs. The 209 undecided registers are the solver's multiplier stages
 (``u_solver.lanes[*].lane_unit.s2_*`` and ``u_solver.s2_flags``), which the ECO did not touch: ABC mapped them
-afresh in the patched RTL's netlist, and the check's effort is fixed (``&fraig -x -C 1000``). The same 208 lane
+afresh in the patched RTL's netlist, and the check's effort is bounded (``-C 1000``, then ``-C 50000`` for 10
+minutes, as run ``equiv-r1`` found; this record first named only the first). The same 208 lane
 registers and ``s2_flags`` were undecided in a trial between release 1.0's synthesized netlist and the patched one.
 The item stands in ``signoff/pending`` with a reason that starts with ``tool:``. The stand-in is ``eco/cones.py
 registers``, which proves the next state of 9,101 of the 9,110 RTL registers unchanged between release 1.0 and the

@@ -219,3 +219,12 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``ci-r4``
+     - ``b171986``
+     - CI beside the release build: 19 min 40 s, ``check: 8 passed, 0 failed``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -12,9 +12,12 @@ odb = "build/flow/results/asap7/brm_slice/$variant/6_final.odb"
 gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
 
 # FAULTS
+# make check-views times the hand-off netlist with its SPEF, and the fault's copy of the project leaves out built
+# files over 1 MB unless needs names them.
 [[fault]]
 name = "dropped_link_arc"
 build = "tclsh tests/cases/drop_link_arc.tcl build/views/brm_slice_slow.lib build/views/brm_slice_slow.lib"
 command = "make check-views"
+needs = ["build/views/brm_slice.v", "build/views/brm_slice_slow.spef", "build/views/brm_slice_fast.spef"]
 says = "blk_d2[5] has no core_clk arc"
 release = true

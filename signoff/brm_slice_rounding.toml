@@ -37,10 +37,13 @@ figure = "nets_rerouted"
 max = 2236
 
 # FAULTS
+# make check-views times the hand-off netlist with its SPEF, and the fault's copy of the project leaves out built
+# files over 1 MB unless needs names them.
 [[fault]]
 name = "dropped_link_arc"
 build = "tclsh tests/cases/drop_link_arc.tcl build/views_rounding/brm_slice_slow.lib build/views_rounding/brm_slice_slow.lib"
 command = "make check-views VIEWS_DIR=build/views_rounding"
+needs = ["build/views_rounding/brm_slice.v", "build/views_rounding/brm_slice_slow.spef", "build/views_rounding/brm_slice_fast.spef"]
 says = "blk_d2[5] has no core_clk arc"
 release = true
 
@@ -48,5 +51,6 @@ release = true
 name = "handoff_sdc_sources_a_file"
 build = "tclsh tests/cases/source_missing_file.tcl build/views_rounding/brm_slice_func_slow.sdc build/views_rounding/brm_slice_func_slow.sdc"
 command = "make check-views VIEWS_DIR=build/views_rounding"
+needs = ["build/views_rounding/brm_slice.v", "build/views_rounding/brm_slice_slow.spef", "build/views_rounding/brm_slice_fast.spef"]
 says = "invalid command name \"source\""
 release = true

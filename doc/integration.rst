@@ -5,32 +5,38 @@ Integration notes
 give what the chip needs to place, clock, power and test a slice. The ports and registers are in the interface note,
 and the pipeline, floorplan and derivations in the plan.
 
-These notes describe release 1.0. The figures come from run ``closure-r1``, a clean ``make signoff`` on a fresh clone
-(flow at commit ``6ee9bc8``, ECO to sign-off at ``66bec46``), unless a row names another run. Its verdict is
-``SIGNOFF PASS`` with 28 checks passed, and every own check passes, so the block is signed off. Run ``rounding-r1``
-rebuilt the same database and gave the same verdict and figures. Release 1.1, which changes the rounding of the dose
-levels, is in progress, and its changes for the chip will be added here from its own run. The slew at the ``scan_en`` pins of ``brm_csr``, the
-open item of run ``signoff-r1``, is closed by the flow's ``scan_en`` tree (see Test).
+These notes describe release 1.0, and the section Release 1.1 gives what release 1.1 changes for the chip. The
+figures come from run ``closure-r1``, a clean ``make signoff`` on a fresh clone (flow at commit ``6ee9bc8``, ECO to
+sign-off at ``66bec46``), unless a row names another run. Its verdict is ``SIGNOFF PASS`` with 28 checks passed, and
+every own check passes, so the block is signed off. Run ``release-1.1`` rebuilt the same database from a fresh clone
+with the same figures and verdict. The slew at the ``scan_en`` pins of ``brm_csr``, the open item of run
+``signoff-r1``, is closed by the flow's ``scan_en`` tree (see Test).
 
 Release 1.1
 -----------
 
 Release 1.1 changes only the rounding of the dose levels (interface note, Dose processing), made as an ECO on release
-1.0's database. It is built but not yet released (README). Run ``rounding-r1`` gives these differences for the chip,
-each against release 1.0 on the same build:
+1.0's database. Its sign-off has one open item, the ``equiv`` check's 209 undecided registers in the solver's
+multiplier stages, which the ECO did not touch; the command found none that differs (README, Release 1.1). Run
+``release-1.1`` gives these differences for the chip, each against release 1.0 on the same build:
 
 - Pins: none. The frozen check found the ports, pin shapes, pin order and outline unchanged, and no cell of release
   1.0 moved.
 - Cells: 781 added (12 of them registers) and 52 removed, so 58,916 cells are placed. The 12 registers join scan
-  chains, each just ahead of the bit of its own bus, so the chains hold 8,978 flops.
-- Timing arcs: the Liberty models of release 1.1 lie within 1.26 ps (SS) and 0.68 ps (FF) of the skew table, as
-  release 1.0's do. From sign-off's parasitics, no wire's data-to-clock skew moved by more than 0.01 ps at either
-  corner. The group clocks arrive up to 2.1 ps later at SS and 1.4 ps later at FF, and the ``core_clk`` insertion delay
-  grew from 304.8 to 307.2 ps at SS, from 185.2 to 185.9 ps at FF and from 226.9 to 229.5 ps at TT, because the clock
-  leaves that feed the new registers, and clock wires over new cells, were routed again.
-- Slack: worst ``func`` setup +4.75 ps at SS (+4.22 in release 1.0) and worst hold +3.43 ps at FF (+1.47).
-- Power: 48.650 mW at TT against 48.587 mW, and the worst static drop 1.7239% on VSS against 1.7236%.
-- Views: release 1.1's views are in ``build/views_rounding/`` (``make eco-views``), with the same files as below.
+  chains, each just ahead of the bit of its own bus, so the chains hold 8,978 flops (chains 8, 9 and 10 grow from 553
+  to 555, 557 and 559).
+- Timing arcs: from sign-off's parasitics, no wire's data-to-clock skew moved by more than 0.01 ps at either corner, and
+  the skew table (``doc/link_skew.rst``) is generated from release 1.1's figures. The group clocks arrive 2.1 ps later
+  at SS and 1.4 ps later at FF, and the ``core_clk`` insertion delay grew from 304.8 to 307.2 ps at SS, from 226.9 to
+  229.5 ps at TT and from 185.2 to 185.9 ps at FF, because the clock leaves that feed the new registers, and clock
+  wires over new cells, were routed again. ``make check-views`` holds release 1.1's Liberty models within
+  1.26 ps at SS and 0.68 ps at FF of the table.
+- Slack: worst ``func`` setup +4.75 ps at SS (+4.22 in release 1.0) and worst hold +3.43 ps at FF (+1.47);
+  ``shift`` setup is unchanged (+552.82 ps at SS).
+- Power: 48.650 mW at TT against 48.587 mW, leakage 0.145 mW against 0.141 mW, and the worst static drop
+  1.7239% on VSS against 1.7236%.
+- Views: release 1.1's views are in ``build/views_rounding/`` (``make eco-views``), with the same files as below. Each
+  SDC stands alone: it holds plain SDC commands with the block's figures and pins, and sources no file.
 
 Views
 -----

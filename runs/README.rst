@@ -228,3 +228,13 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``release-1.1``
+     - fresh clone of ``8bc0df8``, ECO at ``b171986``, release runs at ``f4bf8bd``
+     - one ``make signoff``: release 1.0 ``SIGNOFF PASS`` (29 passed), ECO ``SIGNOFF OPEN`` (29 passed, ``equiv``
+       open); release runs: release 1.0 ``SIGNOFF PASS`` (30 passed), ECO running
+     - ECO +4.75 (SS)
+     - 0
+     - ECO +10.2 (SS), +3.4 (FF)
+     - 0
+     - ECO: 0 router markers; drc 0; lvs pass
+     - ECO 58,916 cells (+781, -52), 8,292.3

@@ -231,7 +231,8 @@ The record of each run is the file of its name.
    * - ``release-1.1``
      - fresh clone of ``8bc0df8``, ECO at ``b171986``, release runs at ``f4bf8bd``
      - one ``make signoff``: release 1.0 ``SIGNOFF PASS`` (29 passed), ECO ``SIGNOFF OPEN`` (29 passed, ``equiv``
-       open); release runs: release 1.0 ``SIGNOFF PASS`` (30 passed), ECO running
+       open); release runs: release 1.0 ``SIGNOFF PASS`` (30 passed), ECO ``SIGNOFF FAIL`` (30 passed, ``equiv``
+       failed)
      - ECO +4.75 (SS)
      - 0
      - ECO +10.2 (SS), +3.4 (FF)

@@ -113,8 +113,24 @@ Release 1.0's configuration, started at 23:57 and ended at 00:50:
 had passed in the copy without the fault. ``record`` found the run's main figures within 2% of ``runs/signoff.csv``.
 Every other check passed as in the ordinary run. Release 1.0 is signed off again on this build.
 
-The ECO configuration's release run was still running when this record was first committed; its result follows in
-the next commit.
+The ECO's configuration, started at 23:57 and ended at 00:52:
+
+::
+
+    ERROR equiv        5 of 6 items passed, 1464 s
+            error registers: 209 of 8978 registers' next states are undecided: u_solver.lanes[0].lane_unit.s2_base[0], ... and 204 more [open: tool: ...]
+    PASS  faults       2 of 2 items passed, 1109 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL brm_slice_rounding (not signed off): 30 passed; failed: equiv; not applicable: antenna, rebuilt, levels
+
+``faults`` planted ``dropped_link_arc`` in the copy of release 1.1's views, where ``make check-views`` failed with
+``blk_d2[5] has no core_clk arc``, and ``handoff_sdc_sources_a_file``, where it failed with ``invalid command name
+"source"``; each passed in the copy without its fault. ``record`` found the main figures within 2% of the ECO's rows
+of ``runs/signoff.csv``. ``equiv`` left the same 209 registers undecided as the ordinary run, and a release admits no
+open item, so the verdict is ``SIGNOFF FAIL``. Release 1.1 is not signed off by the command; its one miss is
+``brm_slice_rounding:equiv:registers`` in ``signoff/pending``, with its figure (209 of 8,978 registers undecided,
+none differs) and cause (the check's ABC efforts on the solver's multiplier stages, which ABC mapped afresh in the
+patched RTL's netlist; run ``equiv-r1``).
 
 Not part of this build
 ----------------------

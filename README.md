@@ -26,8 +26,8 @@ made the ECO, wrote both sets of views, and ran both sign-off configurations and
   the 8,978 registers and left 209 of the solver's multiplier stages undecided, with none found to differ. The item
   stands in `signoff/pending` as a fault of the command (run `equiv-r1`: with four times the time, ABC still left 93
   undecided at its conflict limit), and `eco/cones.py registers`, which proves the RTL of those registers unchanged,
-  stands in for it. The ordinary run therefore ends in `SIGNOFF OPEN`; the release run, which admits no open item, was
-  still running at this commit (`release-1.1`). Release 1.1 is not signed off by the command while that item stands.
+  stands in for it. The ordinary run therefore ends in `SIGNOFF OPEN`, and the release run, which admits no open item,
+  in `SIGNOFF FAIL` with 30 checks passed, the two planted faults and the recorded figures included. Release 1.1 is not signed off by the command while that item stands.
 - Every own check passed on the ECO's database, and `make check-views` passed on release 1.1's views in
   `build/views_rounding/`.
 

@@ -27,7 +27,8 @@ made the ECO, wrote both sets of views, and ran both sign-off configurations and
   stands in `signoff/pending` as a fault of the command (run `equiv-r1`: with four times the time, ABC still left 93
   undecided at its conflict limit), and `eco/cones.py registers`, which proves the RTL of those registers unchanged,
   stands in for it. The ordinary run therefore ends in `SIGNOFF OPEN`, and the release run, which admits no open item,
-  in `SIGNOFF FAIL` with 30 checks passed, the two planted faults and the recorded figures included. Release 1.1 is not signed off by the command while that item stands.
+  in `SIGNOFF FAIL` with 30 checks passed, the two planted faults and the recorded figures included. Release 1.1 is
+  not signed off by the command while that item stands.
 - Every own check passed on the ECO's database, and `make check-views` passed on release 1.1's views in
   `build/views_rounding/`.
 

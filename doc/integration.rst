@@ -9,7 +9,7 @@ These notes describe release 1.0, and the section Release 1.1 gives what release
 figures come from run ``closure-r1``, a clean ``make signoff`` on a fresh clone (flow at commit ``6ee9bc8``, ECO to
 sign-off at ``66bec46``), unless a row names another run. Its verdict is ``SIGNOFF PASS`` with 28 checks passed, and
 every own check passes, so the block is signed off. Run ``release-1.1`` rebuilt the same database from a fresh clone
-with the same figures and verdict. The slew at the ``scan_en`` pins of ``brm_csr``, the open item of run
+with the same figures and ``SIGNOFF PASS`` (29 passed, the record check included). The slew at the ``scan_en`` pins of ``brm_csr``, the open item of run
 ``signoff-r1``, is closed by the flow's ``scan_en`` tree (see Test).
 
 Release 1.1

@@ -239,3 +239,12 @@ The record of each run is the file of its name.
      - 0
      - ECO: 0 router markers; drc 0; lvs pass
      - ECO 58,916 cells (+781, -52), 8,292.3
+   * - ``ci-r5``
+     - ``e55c792``
+     - CI on an idle machine: 17 min 23 s, ``check: 8 passed, 0 failed``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

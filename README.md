@@ -87,7 +87,7 @@ every corner, and on the specification's macro power, and are estimates.
 | Mutants | 85% and 70% | 29 of 30, 19 of 20 on the patched RTL; the two survivors are answered by `make eco-mutant-proofs` | `release-1.1`, `proofs-r2` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches on the patched RTL | `release-1.1` |
 | Murphi models | pass | message 265,161 states, pipeline 1,773,360 states, both pass | `make model` (`6b1aa0e`) |
-| CI time | about 20 minutes | 19 min 40 s on a clean clone with an empty HOME, beside the release build | `ci-r4` |
+| CI time | about 20 minutes | 17 min 23 s on a clean clone with an empty HOME | `ci-r5` |
 
 ## Status
 
@@ -150,7 +150,7 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: bench and mutants, coverage and the flow through global placement side by side, then `signoff run --early` and the floorplan and scan check on a legalized copy of that placement; 19 min 40 s on a clean clone of `b171986` with an empty HOME, beside the release build (run `ci-r4`) |
+| `make check` | the test command, which CI runs: bench and mutants, coverage and the flow through global placement side by side, then `signoff run --early` and the floorplan and scan check on a legalized copy of that placement; 17 min 23 s on a clean clone of `e55c792` with an empty HOME (run `ci-r5`) |
 | `make bench` | `signoff run` on the testbench alone |
 | `make taps` | the testbench at `NEIGHBOR_TAPS` 3 and 4 |
 | `make reset-x` | four-state reset simulation in Icarus |

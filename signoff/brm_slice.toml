@@ -1,5 +1,6 @@
-# Modes, macros, ports, power and crossings are common to release 1.0 and the rounding ECO (brm_slice_rounding.toml).
-include = ["signoff/brm_slice.limits.toml", "signoff/brm_slice.block.toml"]
+# Macros, ports, power and crossings are common to release 1.0, the rounding ECO (brm_slice_rounding.toml) and speed
+# grade 1232 (brm_slice_1232.toml). Releases 1.0 and 1.1 share their modes.
+include = ["signoff/brm_slice.limits.toml", "signoff/brm_slice.block.toml", "signoff/brm_slice.modes.toml"]
 design = "design.json"
 
 # The final database is the ECO variant's (flow/eco.tcl, make eco).

@@ -1,6 +1,6 @@
 # Release 1.1: release 1.0 with convergent rounding of the dose levels, made as an ECO on release 1.0's final
 # database (eco/rounding.tcl, make eco-round). The RTL, model and testbench are the patched copy (make eco-src).
-include = ["signoff/brm_slice.limits.toml", "signoff/brm_slice.block.toml", "signoff/brm_slice_rounding.frozen.toml"]
+include = ["signoff/brm_slice.limits.toml", "signoff/brm_slice.block.toml", "signoff/brm_slice.modes.toml", "signoff/brm_slice_rounding.frozen.toml"]
 design = "build/eco/design.json"
 
 [vars]

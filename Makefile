@@ -46,6 +46,7 @@ include scripts/own.mk
 include scripts/views.mk
 include scripts/proofs.mk
 include eco/eco.mk
+include grade1232/grade.mk
 
 # LAYOUT CHECKS
 early: place macro-views
@@ -57,16 +58,21 @@ check-floorplan: place
 check:
 	bash scripts/check.sh
 
-# The whole sign-off: the flow to GDS, the hand-off views, signoff and the own checks, for release 1.0 and then for
-# the rounding ECO on its database (release 1.1). The own checks run whatever the verdict, and the target fails if
-# any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of the three releases. Release 1.0's flow and the grade's run side by side at their pinned
+# thread counts, since each keeps few cores busy for most of its run. Release 1.0's ECO, the rounding ECO, the views
+# and the sign-off runs follow one at a time, outside the window of the two flows. The own checks run whatever the
+# verdict, and the target fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: views eco-views macro-views
+signoff: macro-views
+	$(MAKE) --no-print-directory -j2 final grade-final
+	$(MAKE) --no-print-directory views eco-views grade-views
 	@status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ROUND_CONFIG) --out $(BUILD)/signoff/$(TOP)_rounding -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUND_OWN) || status=1; \
+	signoff run $(GRADE_CONFIG) --out $(BUILD)/signoff/$(TOP)_1232 -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -448,9 +448,13 @@ check scan_chains {
     }
     lappend lengths "$chain:$length/[join [dict keys $roots] ,]"
   }
+  # Spare flops stay out of the chains until an ECO uses them (grade1232/check_spares.tcl checks them).
   set loose 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[regexp {^(DFF|DHL|DLL)} $master] || ([string match SDFH* $master] && ![dict exists $chained [$inst getName]])} {
       incr loose
     }

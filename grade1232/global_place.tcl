@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/global_place.tcl
+source [file join [file dirname [info script]] spares.tcl]

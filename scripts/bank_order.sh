@@ -4,7 +4,8 @@ cd "$(dirname "$0")/.."
 
 # The sign-off bench with its bank write order check, on the RTL.
 # RTL_DIR may name a modified copy of rtl/, to see the check fail. SRC_DIR names the folder that holds model/ and tb/,
-# and DESIGN_JSON the design file, so that the check can run on the ECO's patched copy.
+# and DESIGN_JSON the design file, so that the check can run on the ECO's patched copy. CORE_PERIOD_NS gives another
+# grade's core_clk period.
 folder=${1:-build/bank_order}
 rtl_dir=${RTL_DIR:-rtl}
 src_dir=${SRC_DIR:-.}
@@ -23,7 +24,7 @@ mapfile -t runs < <(python3 -c 'import json; print(*json.load(open("'"$design_js
 [ ${#runs[@]} -gt 0 ] || fail "no runs found in $design_json"
 mapfile -t rtl_files < <(python3 -c 'import json; print(*json.load(open("'"$design_json"'"))["files"], sep="\n")' \
   | sed "s|^rtl/|$rtl_dir/|")
-period_ns=0.892857
+period_ns=${CORE_PERIOD_NS:-0.892857}
 
 # Behavioural clock gate for the kit cell, as the sign-off simulation builds from Liberty.
 cat > "$folder/icg_model.sv" <<'MODEL'

@@ -2,13 +2,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The runs of the sign-off bench, as design.json lists them
+# The runs of the sign-off bench, as design.json lists them, at CORE_PERIOD_NS if given
 mapfile -t runs < <(python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")')
 if [ ${#runs[@]} -eq 0 ]; then
   echo "bench_taps: no runs found in design.json"
   exit 1
 fi
-period_ns=0.892857
+period_ns=${CORE_PERIOD_NS:-0.892857}
 failed=0
 
 # Behavioural clock gate for the kit cell, as the sign-off simulation builds from Liberty.

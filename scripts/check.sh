@@ -31,9 +31,9 @@ not_run() {
   echo "=== $1: FAILED, not run: $2"
 }
 
-# SRAM VIEWS
+# SRAM VIEWS AND PATCHED COPY
 # Built once ahead of the parallel steps, which all read them.
-step views make --no-print-directory macro-views
+step views make --no-print-directory macro-views eco-src grade-design
 
 # FLOW
 # Global placement only. Both layout checks read the legalized copy of that
@@ -55,22 +55,47 @@ flow() {
   wait
 }
 
+# SPEED GRADE 1232
+# The grade's flow to global placement, with the same layout checks, beside release 1.0's. Global placement keeps
+# about two threads busy, so the two flows share 12 cores with the function checks.
+grade_flow() {
+  if ! step grade-place-gp make --no-print-directory grade-place-gp GRADE_CORES=4; then
+    not_run grade-legalize "global placement failed"
+    not_run grade-early "global placement failed"
+    not_run grade-floorplan "global placement failed"
+    return
+  fi
+  if ! step grade-legalize make --no-print-directory grade-place-gp-legal; then
+    not_run grade-early "no legalized database"
+    not_run grade-floorplan "no legalized database"
+    return
+  fi
+  step grade-early make --no-print-directory grade-early 'GRADE_PLACED_ODB=$(GRADE_GP_LEGAL_ODB)' &
+  step grade-floorplan make --no-print-directory grade-check-floorplan 'GRADE_PLACED_ODB=$(GRADE_GP_LEGAL_ODB)' &
+  wait
+}
+
 # FUNCTION
 # The flow takes 8 cores, mutants 4 and coverage 3, so that the three fill
 # the 15-core runner without more threads than cores.
 config=signoff/brm_slice.toml
 
+step grade-sdc make --no-print-directory grade-sdc-check
 flow &
+grade_flow &
 step function signoff run $config --only lock,design,bench,mutants --out build/signoff/mutants -j 4 &
 step coverage signoff run $config --only coverage --out build/signoff/coverage -j 3 &
 wait
 
 # ROUNDING ECO
 # The patch applies to a copy of the RTL, model and testbench, and the ECO's configuration judges that copy.
-step eco-bench make --no-print-directory eco-bench
+step eco-bench make --no-print-directory eco-bench &
+step grade-bench make --no-print-directory grade-bench &
+wait
 
 # LOGS AND COUNT
-steps=(views function coverage place-gp legalize early floorplan eco-bench)
+steps=(views function coverage place-gp legalize early floorplan eco-bench grade-sdc grade-place-gp grade-legalize grade-early
+  grade-floorplan grade-bench)
 passed=0
 failed=0
 names=()
@@ -82,7 +107,7 @@ for name in "${steps[@]}"; do
 done
 
 echo
-printf '%-10s %-7s %s\n' step result seconds
+printf '%-16s %-7s %s\n' step result seconds
 for name in "${steps[@]}"; do
   if [ -f "$logs/$name.result" ]; then
     read -r verdict seconds <"$logs/$name.result"
@@ -90,7 +115,7 @@ for name in "${steps[@]}"; do
     verdict=FAILED
     seconds=-
   fi
-  printf '%-10s %-7s %s\n' "$name" "$verdict" "$seconds"
+  printf '%-16s %-7s %s\n' "$name" "$verdict" "$seconds"
   if [ "$verdict" = passed ]; then
     passed=$((passed + 1))
   else

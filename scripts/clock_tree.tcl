@@ -8,7 +8,7 @@ proc fail {reason} {
 
 # INPUTS
 # CORNER is SS, FF or TT. ODB_FILE and SPEF_FILE default to the final database and sign-off's parasitics of
-# that corner.
+# that corner, and MODE_SDC_DIR, the folder of the mode SDCs, to constraints.
 set root [file normalize [file join [file dirname [info script]] ..]]
 if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS FF TT}} {
   fail "give CORNER as SS, FF or TT"
@@ -22,7 +22,11 @@ set spef_file $root/build/signoff/brm_slice/parasitics/$corner.spef
 if {[info exists ::env(SPEF_FILE)]} {
   set spef_file $::env(SPEF_FILE)
 }
-foreach file [list $odb_file $spef_file] {
+set sdc_file $root/constraints/func.sdc
+if {[info exists ::env(MODE_SDC_DIR)]} {
+  set sdc_file $::env(MODE_SDC_DIR)/func.sdc
+}
+foreach file [list $odb_file $spef_file $sdc_file] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -99,7 +103,7 @@ foreach pin [all_registers -clock_pins] {
 # CONSTRAINTS
 # Latencies are nominal, so the derates of the SDC are taken off after it is read.
 set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 unset_timing_derate
 sta::worst_slack_cmd max

@@ -343,11 +343,18 @@ if {[catch {read_verilog $wrapper_file; link_design brm_slice_wrapper} message]}
 }
 
 # CONSTRAINTS
-# The clocks and forwarded clocks of constraints/func.sdc, with its link loads. Derates and uncertainty stay out,
-# as they do in the table.
+# The clocks and forwarded clocks of the func mode SDC, with its link loads. Derates and uncertainty stay out,
+# as they do in the table. CORE_PERIOD_NS gives the core_clk period of another grade.
+set core_period 892.857
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  if {![string is double -strict $::env(CORE_PERIOD_NS)] || $::env(CORE_PERIOD_NS) <= 0} {
+    stop inputs "CORE_PERIOD_NS '$::env(CORE_PERIOD_NS)' is not a period in ns"
+  }
+  set core_period [format %.3f [expr {$::env(CORE_PERIOD_NS) * 1000.0}]]
+}
 set sdc_file $check_dir/link_$corner.sdc
 set channel [open $sdc_file w]
-puts $channel "create_clock -name core_clk -period 892.857 \[get_ports core_clk\]"
+puts $channel "create_clock -name core_clk -period $core_period \[get_ports core_clk\]"
 puts $channel "create_clock -name hclk -period 4000 \[get_ports hclk\]"
 foreach group {0 1 2 3} {
   puts $channel "create_generated_clock -name fclk$group -source \[get_ports core_clk\] -divide_by 2\

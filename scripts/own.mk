@@ -4,6 +4,7 @@ FINAL_ODB     = $(ECO_RESULTS)/6_final.odb
 CHECK_ODB    ?= $(FINAL_ODB)
 SIGNOFF_OUT  ?= $(BUILD)/signoff/$(TOP)
 SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
+MODE_SDC_DIR  ?= constraints
 OPENROAD_RUN  = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: own-checks link-skew clock-tree utilization scan-shift ir-report
@@ -15,7 +16,7 @@ link-skew:
 	@status=0; \
 	for corner in SS FF; do \
 		CORNER=$$corner ODB_FILE=$(CHECK_ODB) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-			$(OPENROAD_RUN) scripts/link_skew.tcl || status=1; \
+			MODE_SDC_DIR=$(MODE_SDC_DIR) $(OPENROAD_RUN) scripts/link_skew.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -23,7 +24,7 @@ clock-tree:
 	@status=0; \
 	for corner in SS FF TT; do \
 		CORNER=$$corner ODB_FILE=$(CHECK_ODB) SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-			$(OPENROAD_RUN) scripts/clock_tree.tcl || status=1; \
+			MODE_SDC_DIR=$(MODE_SDC_DIR) $(OPENROAD_RUN) scripts/clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
 

@@ -2,9 +2,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# RTL_DIR may name a modified copy of rtl/, to see the check fail.
+# RTL_DIR may name a modified copy of rtl/, to see the check fail. CORE_PERIOD_NS gives another grade's core_clk
+# period.
 folder=${1:-build/reset_x}
 rtl_dir=${RTL_DIR:-rtl}
+core_period=${CORE_PERIOD_NS:-0.892857}
 rm -rf "$folder"
 mkdir -p "$folder"
 
@@ -15,6 +17,9 @@ fail() {
 
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
+
+# Icarus keeps the bench's period when -P gets a value that is not a number, and only warns.
+[[ $core_period =~ ^[0-9]*\.?[0-9]+$ ]] || fail "CORE_PERIOD_NS '$core_period' is not a period in ns"
 
 # CLOCK GATE CELL
 # Latch open while CLK is low, so an unknown enable reaches GCLK as it would in the cell.
@@ -32,7 +37,7 @@ cat > "$folder/reset_x_tb.sv" <<'BENCH'
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 0.892857;
+  parameter  real CORE_PERIOD = 0.892857;
   localparam real HCLK_PERIOD = 4.0;
   localparam int  RESET_HCLK  = 8;
   localparam int  WATCH_CORE  = 1600;
@@ -278,7 +283,7 @@ BENCH
 
 # COMPILE AND RUN
 # Every register, memory and latch starts at X, as Icarus leaves them.
-if ! iverilog -g2012 -o "$folder/reset_x.vvp" -s reset_x_tb \
+if ! iverilog -g2012 -o "$folder/reset_x.vvp" -s reset_x_tb -P reset_x_tb.CORE_PERIOD="$core_period" \
     "$rtl_dir"/*.sv model/fakeram_256x128.sv model/fakeregfile_128x64.sv \
     "$folder/icg_model.sv" "$folder/reset_x_tb.sv" > "$folder/compile.log" 2>&1; then
   grep -v 'sorry: constant selects' "$folder/compile.log"

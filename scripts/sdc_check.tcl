@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] check_items.tcl]
 
 # INPUTS
 # CORNER is SS or FF and MODE is func or shift. VIEWS_DIR holds the hand-off views, and HANDOFF_SDC may name another
-# SDC than the mode's hand-off file. With SDC_REFERENCE set, the script runs in openroad, times the mode SDC of
-# constraints/ instead and prints its worst slacks.
+# SDC than the mode's hand-off file, and MODE_SDC_DIR another folder of mode SDCs than constraints. With
+# SDC_REFERENCE set, the script runs in openroad, times the mode SDC instead and prints its worst slacks.
 set root [file normalize [file join [file dirname [info script]] ..]]
 if {![info exists ::env(CORNER)] || $::env(CORNER) ni {SS FF}} {
   stop inputs "give CORNER as SS or FF"
@@ -26,7 +26,12 @@ if {[info exists ::env(HANDOFF_SDC)]} {
   set sdc_file $::env(HANDOFF_SDC)
 }
 set reference [expr {[info exists ::env(SDC_REFERENCE)] && $::env(SDC_REFERENCE)}]
-set mode_sdc $root/constraints/$mode.sdc
+set sdc_dir $root/constraints
+if {[info exists ::env(MODE_SDC_DIR)]} {
+  set sdc_dir $::env(MODE_SDC_DIR)
+}
+set mode_sdc $sdc_dir/$mode.sdc
+set mode_sdc_name [file tail $sdc_dir]/$mode.sdc
 
 if {!$reference} {
   puts "sdc_check: $sdc_file at $corner"
@@ -173,10 +178,10 @@ foreach {item side figure} [list "setup slack" max $reference_setup "hold slack"
   set slack [worst_slack -$side]
   set difference [expr {abs($slack - $figure)}]
   if {abs($slack) > 1e9} {
-    set detail [format "no path, against %+.3f ps with %s at %s" $figure constraints/$mode.sdc $corner]
+    set detail [format "no path, against %+.3f ps with %s at %s" $figure $mode_sdc_name $corner]
   } else {
     set detail [format "%+.3f ps against %+.3f ps with %s at %s, %.4f ps apart (tolerance %.2f)" $slack $figure \
-      constraints/$mode.sdc $corner $difference $tolerance]
+      $mode_sdc_name $corner $difference $tolerance]
   }
   report_item $item [expr {$difference <= $tolerance}] $detail
 }

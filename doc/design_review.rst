@@ -139,3 +139,86 @@ run ``closure-r1`` (its ``bench`` and ``gatesim`` checks), on the database that 
      - The lookup restarts as soon as a shot is cut, and ``rast_ready`` stays low until the record of beat 0 is in the
        lookup FIFO.
      - ``test=framing`` (back-to-back one-beat cut shots)
+
+Speed grade 1232
+----------------
+
+The plan's speed grade section was read once against the requirements and the grade's limits, and its budgets were
+computed again. The cases below are covered by the grade's own sign-off configuration (``brm_slice_1232``) and its own
+checks. The run that covers each is named in the runs table once it has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The rasterizer budget scaled with the period gives 65% of 811.688 ps outside (527.6 ps) and 259.1 ps inside.
+       The chip's repeated routes keep their 580 ps, so a west path using 240 ps inside passes the block and fails
+       the chip by 580 + 240 + 25 - 811.688 = 33 ps.
+     - serious
+     - ``rast_*`` keeps 580 ps in the grade's limits, the block keeps 206.7 ps, and every ``rast_*`` port meets a flop
+       at its pin.
+     - sign-off ``slack`` and ``sdc`` of the grade, with the ``rast_*`` port budgets
+   * - 21
+     - The scan input hold margin could be met by a larger minimum input delay, which passes sign-off with the same
+       silicon. Release 1.1's worst hold is +3.43 ps at FF on ``scan_in[1]``, and more SLVT cells or a later chain
+       head clock take it below zero.
+     - serious
+     - The grade keeps release 1.1's scan port budgets, and the margin comes from delay cells on the ``scan_in``
+       paths.
+     - sign-off hold in both modes at FF, and ``make grade-sdc-check`` (the grade's SDCs equal release 1.0's apart
+       from the period and the crossing bounds)
+   * - 22
+     - Useful skew was bounded by the insertion cap (42.8 ps of headroom).
+     - minor
+     - Useful skew is bounded by the skew cap, with 35.8 ps of headroom at SS.
+     - own check ``clock_tree`` of the grade at SS, FF and TT
+   * - 23
+     - The longest ``set_max_delay`` falls from 890 to 810 ps, so the bounded crossings lose 80 ps.
+     - minor
+     - Listed among the classes that may bind.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` of the grade
+   * - 24
+     - The ``cells`` ceiling of 100,000 was questioned.
+     - none
+     - The ceiling is twice the estimate, and the size is reported against the estimate.
+     - sign-off ``size`` of the grade
+   * - 25
+     - Two flat flows side by side need about 38 GB, and the grade's ``[frozen]`` check needs release 1.0's
+       database.
+     - minor
+     - ``make signoff`` keeps the ECO and the sign-off runs out of the window of the two flows and runs the grade's
+       sign-off after release 1.0's flow. CI runs the grade's flow through global placement.
+     - the release run's recorded wall time
+   * - 26
+     - The locked testbench must run at the grade's period.
+     - minor
+     - The grade's design file gives 0.811688 ns, which sign-off passes as ``+period_ns``.
+     - sign-off ``bench`` and ``power`` of the grade
+   * - 27
+     - The mean ``core_clk`` insertion can move, which moves the chip's balance of the rasterizer clock.
+     - minor
+     - The integration notes give the grade's mean insertion against release 1.1's.
+     - own check ``clock_tree`` of the grade
+   * - 28
+     - A pipeline stage between a crossbar request and its bank write moves the late rule's safe distance.
+     - minor
+     - Such a change reruns the bank pipeline model and keeps the distance within one bank row.
+     - ``make model`` on the grade's copy, if such a stage is added
+   * - 29
+     - The board's recentring delay must follow the half bit.
+     - minor
+     - The integration notes give 405.8 ps.
+     - the integration notes
+   * - 30
+     - The first shot after a core reset could seem to run on the default configuration while the registers send the
+       set again.
+     - not a fault
+     - ``cfg_enable`` resets to 0 and arrives with the set, and ``rast_ready`` needs it at the start of a shot, so that
+       shot waits.
+     - ``test=core_reset``

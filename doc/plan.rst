@@ -799,3 +799,154 @@ The outline is frozen with it: 444 rows (``FLOORPLAN_ROWS``), a core of 239.76 x
 macros of the synthesized netlist fill to 54% at the floorplan, in a die of 248.40 x 124.20 um. The sign-off
 configuration holds the die and core sides as goals.
 
+
+Speed grade 1232
+----------------
+
+The chip's faster bin runs the column at a shot rate of 2.2 MHz, so ``core_clk`` runs at 560 x 2.2 MHz =
+1.232 GHz (811.688 ps) and the forwarded clocks at 616 MHz. Cycle counts do not change: a shot still takes at most
+560 cycles and a beat at most 22 cycles of latency. The grade is a configuration of its own, ``brm_slice_1232``, and
+a layout of its own in the outline and pin positions of release 1.0, so that the chip can place either grade.
+Releases 1.0 and 1.1 stay as they are and ``make signoff`` still builds them.
+
+Function
+~~~~~~~~
+
+The grade implements release 1.1, that is the frozen RTL with the convergent rounding patch (``make eco-src``). The
+testbench, the reference model and the patch are the ones of release 1.1 and are not changed for the grade. The
+grade's design file (``make grade-design``) gives ``core_clk`` 0.811688 ns, and the testbench takes the period from
+``+period_ns``. A change of RTL for speed is made only where a placed or routed report shows a path that no physical
+fix reaches. Such a change is a second patch in ``grade1232/``, applied after the rounding patch to the grade's own
+copy. The testbench must pass on it unchanged, the crossbar grant stays a one-cycle path, and the latency stays
+within 22 cycles (13 today, so up to 9 stages are free on the path from capture to pin). A stage between a crossbar
+request and its bank write moves the late rule's safe distance, so the bank pipeline model is run again after such a
+change, and the distance must stay within one bank row (8 beats).
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Grade 1232
+   * - ``core_clk`` period
+     - 892.857 ps
+     - 811.688 ps
+   * - ``rast_*`` outside the block
+     - 580 ps
+     - 580 ps
+   * - ``rast_*`` inside the block, less 25 ps of uncertainty
+     - 288 ps
+     - 206.7 ps
+   * - Forwarded clock, bit time, half bit at the board
+     - 560 MHz, 892.857 ps, 446.4 ps
+     - 616 MHz, 811.688 ps, 405.8 ps
+   * - Link window at the pins
+     - ±30 ps
+     - ±30 ps
+   * - Longest ``set_max_delay`` (crossings, resets)
+     - 890 ps
+     - 810 ps
+   * - ``hclk``, AHB-Lite budget
+     - 250 MHz, 1.8 ns
+     - unchanged
+   * - Scan port budgets in ``func``
+     - 446 ps
+     - 446 ps
+   * - Macro power for the IR drop
+     - 3.0 and 2.0 mW
+     - 3.3 and 2.2 mW
+   * - Insertion, skew, SLVT share
+     - 350 ps, 80 ps, 32%
+     - unchanged
+
+- West edge: the 580 ps of the rasterizer are the delay of the chip's repeated routes at SS, which the faster bin
+  keeps, so they do not scale with the period. The block keeps 811.688 - 580 - 25 = 206.7 ps. Every ``rast_*`` input
+  goes straight into a flop at its pin and ``rast_ready`` leaves a flop through at most one buffer.
+- Link: a word lasts one core period, and the window at the pins stays ±30 ps, so the receiver sees at least
+  811.688 - 2 x 30 = 751.7 ps of each word. The board recentres each group by half a bit, 405.8 ps.
+- Crossings: every bound of 810 ps is within one period of the faster clock, so a Gray-coded pointer is still sampled
+  at most one change apart.
+- Clock tree: release 1.1 has 307.2 ps of insertion and 44.2 ps of skew at SS (run ``release-1.1``). Useful skew is
+  therefore bounded by the skew cap, with 80 - 44.2 = 35.8 ps of headroom, and not by the insertion cap's 42.8 ps.
+- Power: 4 x 3.3 + 8 x 2.2 = 30.8 mW of macros, and release 1.1's 20.6 mW of logic scaled by the clock to about
+  23 mW, give about 54 mW at TT. Release 1.1's drop of 1.72% on VSS then becomes about 1.9%, under 3%.
+
+Every core path of release 1.1 within 81.2 ps of its period must gain. Paths on ``hclk``, the AHB budget and the link
+window lose nothing. The classes expected to bind are the lookup read into the solver's second stage, the solver's
+multiplier stages, the rasterizer registers at the west pins, the crossbar grant into all eight lanes, the bank write
+logic between the two bank rows, and the bounded crossings. Each class is read at placement with scan flops, clock
+gates, OCV and uncertainty in (``grade1232/paths.tcl``), and fixed at its cause. The levers, in order, are placement
+of the port registers and the grant logic, macro places and pin access inside the outline, threshold voltage within
+32% SLVT, useful skew within the skew cap, synthesis settings, and only then RTL.
+
+Hold
+~~~~
+
+More SLVT cells make hold at FF harder. The scan inputs keep release 1.1's port budgets, with no external hold
+delay, and get their hold margin from delay cells on the ``scan_in`` paths, placed by the flow's hold repair. These
+paths have the whole shift period for setup. No hold margin of the grade comes from a late threshold swap or a
+changed input delay.
+
+Layout
+~~~~~~
+
+The die (248.40 x 124.20 um), the pin sides, the pin order and the pin shapes are release 1.0's, and the grade's
+``[frozen]`` table holds them against release 1.0's final database. The grade's floorplan is release 1.0's
+(``FLOORPLAN_ROWS`` 444, the same pin and macro scripts). The mean ``core_clk`` insertion can move, and the
+integration notes give it against release 1.1's, because the chip balances the rasterizer's clock against it.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare cells for metal-only ECOs, which releases 1.0 and 1.1 lack. ``grade1232/spares.tcl`` places
+them after global placement and scan stitching, on a grid of 16 um over the core. A grid point inside a macro or its
+halo is skipped, so the clusters cover the logic region only. Each cluster stands abutted in one row at its grid
+point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+   * - Inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 1
+   * - Buffer
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+   * - NAND, NOR
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 1 each
+   * - AND-OR-invert
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+   * - Mux
+     - ``AO22x1_ASAP7_75t_R``, with the cluster's inverter on the select
+     - 1
+   * - Flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - Tie
+     - ``TIELOx1_ASAP7_75t_R``, holding every spare input low
+     - 1 (not counted)
+
+- Every spare input is tied low by its cluster's tie cell, and every output is left open. The gates, ties and tie
+  nets are ``dont_touch`` and the cells are placed ``FIRM``, so repair, the tree step and legalization leave them
+  where they are.
+- A spare flop's clock pin joins ``core_clk`` at the port's net, ahead of every clock gate, so the tree builder
+  clocks it from an ordinary leaf. The flops are not ``dont_touch``, because the tree builder stops on a
+  ``dont_touch`` clock sink. Their ``D``, ``SI`` and ``SE`` are tied and ``QN`` is open, so they belong to no scan
+  chain.
+- An ECO reaches a spare on the metal layers alone. The spare's pins are taken off the tie net and joined to the
+  nets of the change, the wires of every touched net are removed, and those nets are routed again incrementally
+  (global route with ``-start_incremental`` and ``-end_incremental``, then detailed route), as a variant of its own
+  from the final database. Its ``[frozen]`` table then holds ``base_layers``. A spare flop that must be scanned is
+  spliced into the nearest chain by the same means, and the scan shift check then runs on the new order.
+- ``grade1232/check_spares.tcl``, part of the grade's floorplan and scan check, counts the spares (0.8% to 1.5% of
+  the logic cells), checks that each cluster is complete, tied, unloaded, held in place and out of the chains, and
+  that every point of the logic region lies within one pitch of a cluster. The channels between macros (1.73 and
+  3.46 um wide) are narrower than a cluster (3.67 um) and are left out of that spread.

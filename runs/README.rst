@@ -248,3 +248,21 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``grade-p1``
+     - work tree after ``dfa506d`` (grade 1232, release 1.0's settings)
+     - global route of speed grade 1232 at 811.688 ps, 8 threads
+     - +0.3 (flow, global route); -12.2 (``paths.tcl``, ``rast_ready``)
+     - 0
+     - -1.1 (flow, after the tree)
+     - 0
+     - 
+     - 59,073, 8,310.2
+   * - ``grade-abc1``
+     - as ``grade-p1``, ``ABC_AREA = 1``
+     - tree step of grade 1232, stopped in hold repair
+     - -0.3 (flow, after the tree)
+     - 
+     - -53.9 (flow, stopped)
+     - 
+     - 
+     - 58,904 at synthesis, 8,082.0 at the floorplan

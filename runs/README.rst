@@ -266,3 +266,30 @@ The record of each run is the file of its name.
      - 
      - 
      - 58,904 at synthesis, 8,082.0 at the floorplan
+   * - ``grade-p3``
+     - work tree after ``96d8cdb`` (``grade-p2`` with the ``rast_*`` inputs at their pins)
+     - global route of grade 1232, variant ``grade1232_p3``; not kept
+     - +20.0 (flow, global route); ``rast_*`` inputs +31.7 (``paths.tcl``)
+     - 0
+     - -7.4 (``paths.tcl`` at FF, 70 ``rast_*`` inputs)
+     - 0
+     - 
+     - 
+   * - ``equiv-r2``
+     - ``f4bf8bd`` (build of ``release-1.1``)
+     - ``equiv`` of the ECO configuration again: 209 of 8,978 registers undecided, as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``ci-r6``
+     - ``dacc36e``
+     - CI with the grade's steps, beside a detailed route: 21 min 16 s, ``check: 14 passed, 0 failed``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

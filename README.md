@@ -134,7 +134,8 @@ Open:
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD-flow-scripts configuration and the Tcl hooks (floorplan, pins, macros, power grid, scan) |
 | `eco/` | the rounding ECO of release 1.1: the patch, the cone finder, the ECO scripts and their make rules |
-| `signoff/` | sign-off configurations of release 1.0 and of the rounding ECO, the part both include, locked limits and the list of open items |
+| `grade1232/` | speed grade 1232: its mode SDCs and the script that writes them from `constraints/`, its flow settings and hooks (spare cells, clock tree, ECO), its checks (spares, path classes) and make rules |
+| `signoff/` | sign-off configurations of release 1.0, of the rounding ECO and of speed grade 1232, the parts they include, locked limits and the list of open items |
 | `scripts/` | the project's own checks and proofs |
 | `tests/cases/` | inputs that the own checks are tried on: a script that takes one link arc out of a Liberty model, one that makes a hand-off SDC source a missing file, and the two `clear_all` mutants of the proof as patches |
 | `doc/` | specification (`plan.rst`), interface, design review and integration notes |
@@ -169,3 +170,7 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make link-skew-table RUN_NAME=...` | `doc/link_skew.rst` from the link skew figures of a run |
 | `make mutant-proofs` | the bank write order check (`make bank-order`) and the equivalence proof of the `clear_all` mutant (`make clear-all-proof`); about 14 minutes, outside CI |
 | `make eco-mutant-proofs` | both on release 1.1's patched copy of RTL, model and bench; 11 minutes in run `proofs-r2`, outside CI |
+| `make grade-design`, `make grade-sdc-check`, `make grade-bench` | speed grade 1232: its design file at 0.811688 ns, the check that `grade1232/*.sdc` equal what `grade1232/grade.py` writes from `constraints/`, and the grade configuration's lock, design and bench checks |
+| `make grade-place-gp`, `make grade-place`, `make grade-cts`, `make grade-grt`, `make grade-final`, `make grade-eco` | the grade's flow up to each stage in the variant `grade1232` at `GRADE_CORES` (8) threads, and its threshold-swap ECO in the variant `grade1232_eco` that sign-off reads |
+| `make grade-early`, `make grade-check-floorplan` | `signoff run --early` and the floorplan and scan check with the spare cell check on the grade's placed database (`GRADE_PLACED_ODB`) |
+| `make grade-own-checks`, `make grade-views`, `make grade-check-views` | the own checks, views (`build/views_1232/`) and view checks of the grade, at its period and with its mode SDCs |

@@ -1,14 +1,4 @@
-set failures 0
-
-proc report_item {name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-10s %s" $name $detail]
-  } else {
-    puts [format "FAIL  %-10s %s" $name $detail]
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] .. scripts check_items.tcl]
 
 proc finish {} {
   global failures

@@ -1,4 +1,4 @@
-# Item lines of the view checks, and their stop on a missing input. The sourcing script sets check_name.
+# Item lines of the view and spare checks, and their stop on a missing input. The sourcing script sets check_name.
 set failures 0
 
 proc report_item {name ok detail} {

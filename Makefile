@@ -5,7 +5,8 @@ TOP := brm_slice
 CONFIG := signoff/$(TOP).toml
 BUILD := build
 
-.PHONY: all macro-views bench mutants coverage model taps reset-x check early check-floorplan signoff clean
+.PHONY: all macro-views bench mutants coverage model taps reset-x check early check-floorplan signoff signoff-base \
+	signoff-1232 signoff-runs-base signoff-runs-1232 clean
 
 all: place
 
@@ -58,19 +59,48 @@ check-floorplan: place
 check:
 	bash scripts/check.sh
 
-# The whole sign-off of the three releases. Release 1.0's flow and the grade's run side by side at their pinned
-# thread counts, since each keeps few cores busy for most of its run. Release 1.0's ECO, the rounding ECO, the views
-# and the sign-off runs follow one at a time, outside the window of the two flows. The own checks run whatever the
-# verdict, and the target fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of the three releases. A detailed route of either flat flow peaks at about 26 GB (27 GB for
+# release 1.0 at 14 threads, 26 GB for the grade at 8, run grade-r1), so no two detailed routes may overlap on the
+# 48 GB machine. Release 1.0's flow and the grade's run side by side to global routing, at their pinned thread
+# counts. Each detailed route then runs alone, beside steps that route nothing: release 1.0's, then the grade's beside
+# release 1.0's ECO and views, then the rounding ECO's beside the grade's ECO and views. The sign-off runs follow.
+# The own checks run whatever the verdict, and the target fails if any fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: macro-views
-	$(MAKE) --no-print-directory -j2 final grade-final
-	$(MAKE) --no-print-directory views eco-views grade-views
+	$(MAKE) --no-print-directory -j2 grt grade-grt
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -j2 grade-final views
+	$(MAKE) --no-print-directory -j2 eco-views grade-views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs-base || status=1; \
+	$(MAKE) --no-print-directory signoff-runs-1232 || status=1; \
+	exit $$status
+
+# Releases 1.0 and 1.1 alone, as before the grade: the flow, both ECOs, the views, both sign-off runs and their own
+# checks.
+signoff-base: macro-views
+	$(MAKE) --no-print-directory views eco-views
+	$(MAKE) --no-print-directory signoff-runs-base
+
+# The grade alone. Its [frozen] table needs release 1.0's final database, so release 1.0's flow and ECO run first.
+signoff-1232: macro-views
+	$(MAKE) --no-print-directory -j2 grt grade-grt
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -j2 grade-final eco
+	$(MAKE) --no-print-directory grade-views
+	$(MAKE) --no-print-directory signoff-runs-1232
+
+signoff-runs-base:
 	@status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ROUND_CONFIG) --out $(BUILD)/signoff/$(TOP)_rounding -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ROUND_OWN) || status=1; \
+	exit $$status
+
+signoff-runs-1232:
+	@status=0; \
 	signoff run $(GRADE_CONFIG) --out $(BUILD)/signoff/$(TOP)_1232 -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status

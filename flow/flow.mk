@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth cell-count floorplan place cts route final eco views
+.PHONY: synth cell-count floorplan place cts grt route final eco views
 
 synth:
 	$(ORFS) synth
@@ -61,6 +61,9 @@ cts:
 
 route:
 	$(ORFS) route
+
+grt:
+	$(ORFS) grt
 
 final:
 	$(ORFS) finish

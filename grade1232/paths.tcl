@@ -62,16 +62,9 @@ if {[catch {read_db $::env(ODB_FILE)} message]} {
 }
 source $platform/setRC.tcl
 
-# CONSTRAINTS AND PARASITICS
-# Before the tree the clocks are ideal, as in the flow's placement steps.
-set tree [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] + [llength [get_cells -quiet -hierarchical *cts*]] > 0}]
-set ::clock_tree_built $tree
-if {[catch {read_sdc $sdc_file} message]} {
-  fail "cannot read $sdc_file: $message"
-}
-if {$tree} {
-  set_propagated_clock [all_clocks]
-}
+# PARASITICS AND CONSTRAINTS
+# The constraints are read after the parasitics, as sign-off reads them, so that the port budgets count from the
+# mean clock arrival with wires. Before the tree the clocks are ideal, as in the flow's placement steps.
 if {[info exists ::env(SPEF_FILE)]} {
   if {[catch {read_spef $::env(SPEF_FILE)} message]} {
     fail "cannot read $::env(SPEF_FILE): $message"
@@ -82,6 +75,17 @@ if {[info exists ::env(SPEF_FILE)]} {
   if {[catch {estimate_parasitics -placement} message]} {
     fail "cannot estimate parasitics: $message"
   }
+}
+set tree [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] + [llength [get_cells -quiet -hierarchical *cts*]] > 0}]
+set ::clock_tree_built $tree
+if {[catch {read_sdc $sdc_file} message]} {
+  fail "cannot read $sdc_file: $message"
+}
+if {$tree} {
+  set_propagated_clock [all_clocks]
+}
+if {![info exists ::env(SPEF_FILE)]} {
+  estimate_parasitics -placement
 }
 
 # UNITS

@@ -38,6 +38,44 @@ multiplier stages, which the ECO did not touch; the command found none that diff
 - Views: release 1.1's views are in ``build/views_rounding/`` (``make eco-views``), with the same files as below. Each
   SDC stands alone: it holds plain SDC commands with the block's figures and pins, and sources no file.
 
+Speed grade 1232
+----------------
+
+Speed grade 1232 runs release 1.1's function at 1.232 GHz for the chip's faster bin (plan, Speed grade 1232). It is
+not yet released: its first routed database (run ``grade-r1``) still misses hold at two ``scan_in`` paths by up to
+2.9 ps and the slew limit on one crossbar net, as listed below. What follows is what the chip can plan on, from that
+run unless a figure names another.
+
+- Outline and pins: those of release 1.0, held by the grade's ``[frozen]`` check (ports, pin shapes, pin order and
+  outline equal release 1.0's final database, run ``grade-r1``). The chip can place either grade in the same slot.
+- Clocks: ``core_clk`` 1.232 GHz (811.688 ps), the forwarded clocks 616 MHz with an 811.688 ps bit time, ``hclk``
+  250 MHz as before. ``hclk`` must still not be faster than half of ``core_clk``.
+- Port budgets: ``rast_*`` keep 580 ps outside the block, since the chip's repeated routes do not get faster with
+  the bin, so the block keeps 206.7 ps inside. AHB-Lite keeps 1.8 ns, and the scan ports keep release 1.1's budgets
+  (446 ps in ``func``). The link window stays ±30 ps at the pins, and the board's recentring delay becomes half a
+  bit, 405.8 ps.
+- Clock insertion: the own check ``clock_tree`` measured 305.5 ps of insertion and 69.9 ps of skew at SS, 232.6 and
+  55.4 ps at TT, and 191.9 and 47.2 ps at FF, against release 1.1's 307.2 and 44.2 ps at SS. The skew grew because
+  the lookup read pointer is clocked a branch level early. Sign-off's mean ``core_clk`` arrival at the registers is
+  270.0 ps at SS, 203.7 ps at TT and 166.8 ps at FF (release 1.0: 274.3, 204.7 and 165.7 ps), so the chip's
+  balance of the rasterizer's clock moves by 4.3 ps at SS at most. The mean ``hclk`` arrival is 113.6, 84.2 and
+  67.5 ps.
+- Power and drop: 54.10 mW at TT, of which 30.80 mW are the macros at the specification's 3.3 and 2.2 mW, and a static
+  drop of 1.91% (13.3 mV) on the worst rail, against 3%.
+- Link: the grade's skew table is ``doc/link_skew_1232.rst``, generated from run ``grade-r1``.
+- Spare cells: 546 spares in 78 clusters on a 16 um grid over the logic region (1.04% of the logic cells at
+  placement). Each cluster has an ``INVx2``, a ``BUFx4``, a ``NAND2x1``, a ``NOR2x1``, an ``OAI21x1``, an ``AO22x1``
+  (a mux with the inverter on its select) and an ``SDFHx1`` flop, with every input tied low by its own ``TIELOx1``
+  and every output open. The spare flops are clocked from ordinary leaves of the ``core_clk`` tree and belong to no
+  scan chain. The names are ``spare_cCC_rRR_KIND`` (``KIND`` is ``inv``, ``buf``, ``nand2``, ``nor2``, ``oai21``,
+  ``ao22``, ``flop`` or ``tie``). A metal-only ECO reaches them as the plan describes (Spare cells).
+- Views: ``make grade-views`` writes the grade's views to ``build/views_1232/`` with the same files as release
+  1.0's, and ``make grade-check-views`` holds them to the grade's skew table.
+
+To take the grade, the chip must run ``core_clk`` at 1.232 GHz with its own uncertainty budget, balance the
+rasterizer's clock against the grade's mean ``core_clk`` arrival given above, set the board's recentring delay to
+405.8 ps, budget the grade's power and drop, and read the grade's views in place of release 1.1's.
+
 Views
 -----
 

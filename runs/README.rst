@@ -293,3 +293,31 @@ The record of each run is the file of its name.
      - 
      - 
      - 
+   * - ``grade-p2``
+     - work tree of ``96d8cdb`` (spares, ``rast_ready`` chain, read pointer skew, 20 ps margin)
+     - global route of grade 1232, 8 threads
+     - +20.2 (flow, global route); +4.3 (``paths.tcl``, link window), +10.7 (``rast_*`` inputs)
+     - 0
+     - +9.3 (``paths.tcl`` at FF)
+     - 0
+     - 
+     - 59,683 at global route, 57.3%
+   * - ``ci-r7``
+     - ``d4b620b``
+     - CI beside the grade's sign-off run: 23 min 33 s, ``check: 14 passed, 0 failed``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``grade-r1``
+     - flow ``96d8cdb``, ECO ``d4b620b``
+     - detailed route, ECO (55 cells to SL), views; sign-off ``SIGNOFF FAIL`` (27 passed; ``slack``, ``electrical``,
+       ``record`` failed), record ``grade-r1-signoff``
+     - -26.2 (SS, sign-off, before the ECO); +3.3 (SS, sign-off, after)
+     - 0 after the ECO
+     - -2.9 (FF, sign-off, ``scan_in[1]``)
+     - 0
+     - 0 router markers; drc 0; lvs pass
+     - 59,683, 8,401.4

@@ -13,6 +13,46 @@ The routed block of release 1.1 (signal on M2 to M7), drawn from the ECO's datab
 database of run `release-1.1` gives the same picture, pixel for pixel. Four lookup macros stand west-centre with their
 pins to the east, eight bank macros lie in two rows along the north and south edges, and the logic lies between them.
 
+## Speed grade 1232 (release 1.2, not yet released)
+
+Speed grade 1232 is release 1.1's function at 1.232 GHz (811.688 ps) for the chip's faster bin, implemented afresh in
+release 1.0's outline and pin positions, so that the chip can place either grade. It has its own sign-off
+configuration (`signoff/brm_slice_1232.toml`, with the locked `signoff/brm_slice_1232.limits.toml`), its own flow
+variant and hooks in `grade1232/`, and spare cells for metal-only ECOs. The plan (`doc/plan.rst`, Speed grade 1232)
+derives its budgets, and the runs so far are `grade-p1` to `grade-p3` and `grade-r1` (`runs/`).
+
+State of the grade on its first routed database (run `grade-r1`, flow at `96d8cdb`, ECO at `d4b620b`):
+
+- `signoff run signoff/brm_slice_1232.toml` gave `SIGNOFF FAIL` with 27 checks passed. `equiv`, `frozen` (ports,
+  pins, pin order and outline equal release 1.0's final database), `clocks`, `sdc`, `drc`, `lvs`, `ir`, `bench`,
+  `gatesim`, `mutants` and `coverage` passed. Three failed:
+  - `slack`: hold misses by 2.25 ps at SS, 0.98 ps at TT and 2.95 ps at FF, on `scan_in[13]` and `scan_in[1]` into the
+    first register of their chains. Setup passes at every corner (+3.3 ps at SS).
+  - `electrical`: 26 pins at FF and 8 at TT over the 0.32 ns slew limit (worst 0.3445 ns), all on the load net of
+    one buffer behind the crossbar's write row register `u_xbar.wr_row[15]`.
+  - `record`: `runs/signoff.csv` holds no figures of the grade yet.
+- The grade's views pass `make grade-check-views`, and its link skew table is `doc/link_skew_1232.rst`.
+- Release 1.2 has not been made. `make signoff` now builds all three releases but has not yet been run as a whole;
+  its detailed routes run one at a time, because each peaks at about 26 GB.
+
+| Target | Limit | Release 1.1 (`release-1.1`) | Grade 1232 (`grade-r1`) |
+|---|---|---|---|
+| `core_clk` period | 892.857 ps; 811.69 ps for the grade | 892.857 ps | 811.688 ps |
+| Cycles per shot, latency | at most 560 and 22 | 514, 13 | 514, 13 |
+| Setup `func`, SS / TT / FF (ps) | 0 | +4.75 / +13.65 / +17.42 | +3.33 / +12.62 / +16.91 |
+| Hold `func`, SS / TT / FF (ps) | 0 | +10.23 / +9.85 / +3.43 | -2.25 / -0.98 / -2.95 (open) |
+| Setup `shift`, SS (ps) | 0 | +552.82 | +440.61 |
+| Slew | Liberty limits | 0 pins over | 26 pins over at FF, 8 at TT (open) |
+| Placed cells, logic cells | about 50,000 instances | 58,916, 49,017 | 59,683, 49,017 (546 of them spares) |
+| Utilization, SLVT share | SLVT at most 32% | 56.9%, 12.1% | 57.3%, 13.4% |
+| `core_clk` insertion, skew at SS | 350 ps, 80 ps | 307.2, 44.2 ps | 305.5, 69.9 ps |
+| Power at TT, static IR drop | at most 3% per rail | 48.65 mW, 1.72% | 54.10 mW (30.80 mW of macros), 1.91% |
+| Detailed route | no marker | 0 | 0 |
+| DRC, LVS | clean | 0 on 65 of 325 windows, pass | 0 on 65 of 325 windows, pass |
+
+The grade's figures come from `signoff run` on the ECO's database and the own checks on it (`grade-r1`). The SRAM
+figures rest on abstract views and the specification's macro power, and are estimates.
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with convergent rounding of the dose levels (interface specification, Dose processing),
@@ -87,7 +127,7 @@ every corner, and on the specification's macro power, and are estimates.
 | Mutants | 85% and 70% | 29 of 30, 19 of 20 on the patched RTL; the two survivors are answered by `make eco-mutant-proofs` | `release-1.1`, `proofs-r2` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.3% branches on the patched RTL | `release-1.1` |
 | Murphi models | pass | message 265,161 states, pipeline 1,773,360 states, both pass | `make model` (`6b1aa0e`) |
-| CI time | about 20 minutes | 17 min 23 s on a clean clone with an empty HOME | `ci-r5` |
+| CI time | about 20 minutes | 17 min 23 s on a clean clone with an empty HOME, before the grade's steps (`ci-r5`); 23 min 33 s with them, beside a sign-off run (`ci-r7`) | `ci-r5`, `ci-r7` |
 
 ## Status
 
@@ -115,6 +155,12 @@ Closed:
 
 Open:
 
+- Speed grade 1232 is not signed off (run `grade-r1`): hold at `scan_in[1]` and `scan_in[13]` misses by up to
+  2.95 ps, and 26 pins of one crossbar write row net exceed the slew limit at FF. The next placement needs delay cells
+  on the `scan_in` paths from the flow and a fanout tree for the crossbar's write row registers, and release 1.2
+  needs its own clean `make signoff` and release runs. The whole `make signoff` of three releases is estimated, not
+  measured, at well over five hours, since the three detailed routes cannot overlap; `make signoff-base` and
+  `make signoff-1232` build one release each.
 - `brm_slice_rounding:equiv:registers` (`signoff/pending`, a fault of the command): 209 of 8,978 registers of the
   solver's multiplier stages are undecided, none differs (`release-1.1`, `equiv-r1`). The stand-in is
   `eco/cones.py registers`. Release 1.1's release run cannot pass while it stands.
@@ -151,7 +197,7 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: bench and mutants, coverage and the flow through global placement side by side, then `signoff run --early` and the floorplan and scan check on a legalized copy of that placement; 17 min 23 s on a clean clone of `e55c792` with an empty HOME (run `ci-r5`) |
+| `make check` | the test command, which CI runs: bench and mutants, coverage, and release 1.0's and the grade's flows through global placement side by side, then `signoff run --early` and the floorplan and scan check (with the spare cells for the grade) on legalized copies of those placements; 23 min 33 s on a clean clone of `d4b620b` with an empty HOME, beside a sign-off run (run `ci-r7`) |
 | `make bench` | `signoff run` on the testbench alone |
 | `make taps` | the testbench at `NEIGHBOR_TAPS` 3 and 4 |
 | `make reset-x` | four-state reset simulation in Icarus |
@@ -162,7 +208,8 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make eco-src`, `make eco-bench` | the patched copy of RTL, model and testbench in `build/eco/`, and the ECO configuration's lock, design and bench checks on it |
 | `make eco-synth`, `make eco-patch`, `make eco-round`, `make eco-views` | the rounding ECO: the patched RTL's synthesis, the changed registers and their cones, the ECO on release 1.0's database in the variant `rounding`, and release 1.1's views in `build/views_rounding/` |
 | `make eco-frozen-table` | `signoff/brm_slice_rounding.frozen.toml` written again from the ECO's results |
-| `make signoff` | the flow to GDS, the views, a whole `signoff run` and the own checks, for release 1.0 and then for the rounding ECO (4 h 48 min at 14 threads in run `release-1.1`, with other jobs beside it; outside CI) |
+| `make signoff` | the flows to GDS, the views, a whole `signoff run` and the own checks, for release 1.0, the rounding ECO and speed grade 1232, with one detailed route at a time (not yet run whole; outside CI) |
+| `make signoff-base`, `make signoff-1232` | the same for releases 1.0 and 1.1 alone (4 h 48 min at 14 threads in run `release-1.1`, as `make signoff` was then), or for the grade with release 1.0's flow that its frozen check needs |
 | `make own-checks` | link skew table, clock insertion and skew, utilization and SLVT share, scan shift through every chain, the four-state reset simulation and the IR drop per rail with its feed points |
 | `make macro-views` | the SRAM Liberty that sign-off reads, without the platform's stand-in power |
 | `make coverage` | line and branch coverage of the bench |

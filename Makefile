@@ -60,7 +60,7 @@ check:
 	bash scripts/check.sh
 
 # The whole sign-off of the three releases. A detailed route of either flat flow peaks at about 26 GB (27 GB for
-# release 1.0 at 14 threads, 26 GB for the grade at 8, run grade-r1), so no two detailed routes may overlap on the
+# release 1.0 at 14 threads, 26 GB for the grade at 8 threads, run grade-r1), so no two detailed routes may overlap on the
 # 48 GB machine. Release 1.0's flow and the grade's run side by side to global routing, at their pinned thread
 # counts. Each detailed route then runs alone, beside steps that route nothing: release 1.0's, then the grade's beside
 # release 1.0's ECO and views, then the rounding ECO's beside the grade's ECO and views. The sign-off runs follow.

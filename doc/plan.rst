@@ -890,6 +890,23 @@ delay, and get their hold margin from delay cells on the ``scan_in`` paths, plac
 paths have the whole shift period for setup. No hold margin of the grade comes from a late threshold swap or a
 changed input delay.
 
+The flow's repair reads these port paths with estimated clock wires, and in run ``grade-r1`` routing and extraction
+took up to 13 ps from them: the registers behind ``scan_in`` and ``rast_*`` stand late on the tree (up to 34.5 ps
+after the reference register at FF), and the routed clock wires moved that difference. The grade's tree step
+(``grade1232/cts_post.tcl``) therefore gives the clock pins of those registers more hold uncertainty in the flow
+than the constraints hold, as the flow does for the SRAM inputs: 25 ps behind ``scan_in``, where repair can add
+delay cells freely (127 ps or more of setup at SS in ``func``), and 15 ps behind ``rast_*``, whose setup slack at
+SS (25 to 60 ps in ``grade-r1``) bounds what repair may add. Sign-off reads the constraints unchanged.
+
+Write row fanout
+~~~~~~~~~~~~~~~~
+
+One bit of each bank's write row register selects among the bank's 128 occupancy flags and decodes its row, 116 to
+141 loads at global placement. The placement repair drove them from one large buffer, which in ``grade-r1`` read
+0.3445 ns of slew at FF after extraction (limit 0.32 ns) and carried the bank write mask class at SS. After global
+placement each such register gets a fanout tree by location (``grade1232/write_row_tree.tcl``), built as release
+1.0's scan enable tree: leaves of at most 16 loads at the centre of their loads.
+
 Layout
 ~~~~~~
 

@@ -7,7 +7,8 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/build/eco/src/rtl/*.sv)
 export SDC_FILE      = $(GRADE_SCRIPTS)/func.sdc
 
 # PLACEMENT
-# Spare cells join after global placement (spares.tcl).
+# The crossbar's write row registers get fanout trees (write_row_tree.tcl) and spare cells join (spares.tcl) after
+# global placement.
 export POST_GLOBAL_PLACE_TCL = $(GRADE_SCRIPTS)/global_place.tcl
 
 # CLOCK TREE
@@ -21,5 +22,5 @@ export POST_CTS_TCL = $(GRADE_SCRIPTS)/cts_post.tcl
 export SETUP_SLACK_MARGIN = 20
 
 # The stock rules do not list these hooks among the inputs of their steps.
-$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(GRADE_SCRIPTS)/spares.tcl
+$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(GRADE_SCRIPTS)/spares.tcl $(GRADE_SCRIPTS)/write_row_tree.tcl
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -2,7 +2,8 @@
 # Release 1.1's function at 811.69 ps as a drop-in implementation of its own (configuration brm_slice_1232): the
 # patched RTL of make eco-src, release 1.0's floorplan, and the flow settings of grade1232/config.mk.
 GRADE_VARIANT ?= grade1232
-GRADE_CORES   ?= 8
+# The grade's thread count, pinned: 12 since run grade-r2 (8 in grade-r1, whose detailed route took 1 h 45 min).
+GRADE_CORES   ?= 12
 GRADE_CONFIG  := signoff/$(TOP)_1232.toml
 GRADE_DESIGN  := $(BUILD)/grade1232/design.json
 GRADE_RESULTS  = $(FLOW_WORK)/results/asap7/brm_slice/$(GRADE_VARIANT)

@@ -10,7 +10,7 @@ ROUND_VARIANT := rounding
 ROUND_RESULTS := $(FLOW_WORK)/results/asap7/brm_slice/$(ROUND_VARIANT)
 ROUND_DIRS     = $(ROUND_RESULTS) $(FLOW_WORK)/logs/asap7/brm_slice/$(ROUND_VARIANT) \
 	$(FLOW_WORK)/reports/asap7/brm_slice/$(ROUND_VARIANT) $(FLOW_WORK)/objects/asap7/brm_slice/$(ROUND_VARIANT)
-ORFS_ROUND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ROUND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	WORK_HOME=$(FLOW_WORK) \

@@ -15,7 +15,10 @@ PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
 # the whole list goes on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's Makefile runs serially (-j1 here and in every ORFS call of the project). Under a parallel parent make
+# (make signoff runs two flows with -j2) it would inherit the job server, take 2_floorplan.sdc before the floorplan
+# step has written 2_1_floorplan.sdc, and stop with no rule for it: a fresh build of make signoff-1232 stopped so.
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -76,7 +79,7 @@ ECO_VARIANT := eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/brm_slice/$(ECO_VARIANT)
 ECO_DIRS     = $(ECO_RESULTS) $(FLOW_WORK)/logs/asap7/brm_slice/$(ECO_VARIANT) \
 	$(FLOW_WORK)/reports/asap7/brm_slice/$(ECO_VARIANT) $(FLOW_WORK)/objects/asap7/brm_slice/$(ECO_VARIANT)
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
 	WORK_HOME=$(FLOW_WORK) \

@@ -8,7 +8,7 @@ GRADE_CONFIG  := signoff/$(TOP)_1232.toml
 GRADE_DESIGN  := $(BUILD)/grade1232/design.json
 GRADE_RESULTS  = $(FLOW_WORK)/results/asap7/brm_slice/$(GRADE_VARIANT)
 GRADE_REPORTS  = $(FLOW_WORK)/reports/asap7/brm_slice/$(GRADE_VARIANT)
-ORFS_GRADE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_GRADE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath grade1232/config.mk) \
 	WORK_HOME=$(FLOW_WORK) \
@@ -64,7 +64,7 @@ GRADE_ECO_RESULTS   = $(FLOW_WORK)/results/asap7/brm_slice/$(GRADE_ECO_VARIANT)
 GRADE_ECO_DIRS      = $(GRADE_ECO_RESULTS) $(FLOW_WORK)/logs/asap7/brm_slice/$(GRADE_ECO_VARIANT) \
 	$(FLOW_WORK)/reports/asap7/brm_slice/$(GRADE_ECO_VARIANT) $(FLOW_WORK)/objects/asap7/brm_slice/$(GRADE_ECO_VARIANT)
 GRADE_ECO_MARGIN   ?= 10
-ORFS_GRADE_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_GRADE_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath grade1232/config.mk) \
 	WORK_HOME=$(FLOW_WORK) \

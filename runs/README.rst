@@ -321,3 +321,12 @@ The record of each run is the file of its name.
      - 0
      - 0 router markers; drc 0; lvs pass
      - 59,683, 8,401.4
+   * - ``grade-r2``
+     - ``22a6155`` (flow), ``4f9640d`` (make)
+     - detailed route at 12 threads (59 min, 0 violations), ECO (146 cells to SL); sign-off of the timing groups only
+     - +20.2 (flow, global route); +3.85 (SS, sign-off timing groups, after the ECO)
+     - 0
+     - +2.88 (FF, sign-off timing groups)
+     - 0
+     - 0 router markers
+     - 66,480 at global route, 57%

@@ -155,12 +155,13 @@ Closed:
 
 Open:
 
-- Speed grade 1232 is not signed off (run `grade-r1`): hold at `scan_in[1]` and `scan_in[13]` misses by up to
-  2.95 ps, and 26 pins of one crossbar write row net exceed the slew limit at FF. The next placement needs delay cells
-  on the `scan_in` paths from the flow and a fanout tree for the crossbar's write row registers, and release 1.2
-  needs its own clean `make signoff` and release runs. The whole `make signoff` of three releases is estimated, not
-  measured, at well over five hours, since the three detailed routes cannot overlap; `make signoff-base` and
-  `make signoff-1232` build one release each.
+- Speed grade 1232 is not signed off. Run `grade-r1` missed hold at `scan_in[1]` and `scan_in[13]` by up to
+  2.95 ps and the slew limit on one crossbar write row net at FF. Run `grade-r2` gives the write row registers fanout
+  trees and the registers behind the input ports hold margin in the flow; on its routed database after the ECO, sign-off's
+  timing groups alone pass: setup +3.85 ps and hold +2.88 ps at the worst corners, no slew over (record `grade-r2`).
+  The other groups, the views and the own checks were not run on it. Release 1.2 needs its own clean `make signoff` and release runs. The whole `make signoff` of three
+  releases is estimated, not measured, at over five hours; `make signoff-base` and `make signoff-1232` build one
+  release each. Until `4f9640d` a fresh build of either target stopped at the floorplan under make's `-j2`.
 - `brm_slice_rounding:equiv:registers` (`signoff/pending`, a fault of the command): 209 of 8,978 registers of the
   solver's multiplier stages are undecided, none differs (`release-1.1`, `equiv-r1`). The stand-in is
   `eco/cones.py registers`. Release 1.1's release run cannot pass while it stands.

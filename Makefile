@@ -99,7 +99,8 @@ signoff-runs-base:
 	$(MAKE) --no-print-directory own-checks $(ROUND_OWN) || status=1; \
 	exit $$status
 
-signoff-runs-1232:
+# The grade's configuration reads its design file, which names the patched RTL at the grade's period.
+signoff-runs-1232: $(GRADE_DESIGN)
 	@status=0; \
 	signoff run $(GRADE_CONFIG) --out $(BUILD)/signoff/$(TOP)_1232 -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \

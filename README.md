@@ -219,6 +219,6 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make mutant-proofs` | the bank write order check (`make bank-order`) and the equivalence proof of the `clear_all` mutant (`make clear-all-proof`); about 14 minutes, outside CI |
 | `make eco-mutant-proofs` | both on release 1.1's patched copy of RTL, model and bench; 11 minutes in run `proofs-r2`, outside CI |
 | `make grade-design`, `make grade-sdc-check`, `make grade-bench` | speed grade 1232: its design file at 0.811688 ns, the check that `grade1232/*.sdc` equal what `grade1232/grade.py` writes from `constraints/`, and the grade configuration's lock, design and bench checks |
-| `make grade-place-gp`, `make grade-place`, `make grade-cts`, `make grade-grt`, `make grade-final`, `make grade-eco` | the grade's flow up to each stage in the variant `grade1232` at `GRADE_CORES` (8) threads, and its threshold-swap ECO in the variant `grade1232_eco` that sign-off reads |
+| `make grade-place-gp`, `make grade-place`, `make grade-cts`, `make grade-grt`, `make grade-final`, `make grade-eco` | the grade's flow up to each stage in the variant `grade1232` at `GRADE_CORES` (12) threads, and its threshold-swap ECO in the variant `grade1232_eco` that sign-off reads |
 | `make grade-early`, `make grade-check-floorplan` | `signoff run --early` and the floorplan and scan check with the spare cell check on the grade's placed database (`GRADE_PLACED_ODB`) |
 | `make grade-own-checks`, `make grade-views`, `make grade-check-views` | the own checks, views (`build/views_1232/`) and view checks of the grade, at its period and with its mode SDCs |

@@ -16,6 +16,23 @@ brm_slice,setup_slack_ns,0.004224
 brm_slice,synth_cells,53776
 brm_slice,timed_endpoints,39495
 brm_slice,wire_length_um,390818
+brm_slice_1232,bench_latency_cycles,13
+brm_slice_1232,bench_shot_cycles,514
+brm_slice_1232,cell_area_um2,8405.33
+brm_slice_1232,core_area_um2,28742.4
+brm_slice_1232,die_area_um2,30851.3
+brm_slice_1232,die_aspect,2
+brm_slice_1232,excepted_endpoints,996
+brm_slice_1232,exceptions,25
+brm_slice_1232,hold_slack_ns,0.002881
+brm_slice_1232,max_delays_ns,0.81
+brm_slice_1232,multicycles,-1
+brm_slice_1232,period_ns,0.811688
+brm_slice_1232,power_mw,53.7571
+brm_slice_1232,setup_slack_ns,0.003847
+brm_slice_1232,synth_cells,54063
+brm_slice_1232,timed_endpoints,39543
+brm_slice_1232,wire_length_um,397904
 brm_slice_rounding,bench_latency_cycles,13
 brm_slice_rounding,bench_shot_cycles,514
 brm_slice_rounding,cell_area_um2,8292.3

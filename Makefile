@@ -64,8 +64,8 @@ check:
 # 48 GB machine. Release 1.0's flow and the grade's run side by side to global routing, at their pinned thread
 # counts. Each detailed route then runs alone, beside steps that route nothing: release 1.0's, then the grade's beside
 # release 1.0's ECO and views, then the rounding ECO's beside the grade's ECO and views. The sign-off runs follow.
-# The own checks run whatever the verdict, and the target fails if any fails. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The own checks run whatever the verdict, each of them even when another fails (make -k), and the target fails if
+# any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: macro-views
 	$(MAKE) --no-print-directory -j2 grt grade-grt
@@ -94,16 +94,16 @@ signoff-1232: macro-views
 signoff-runs-base:
 	@status=0; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run $(ROUND_CONFIG) --out $(BUILD)/signoff/$(TOP)_rounding -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ROUND_OWN) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks $(ROUND_OWN) || status=1; \
 	exit $$status
 
 # The grade's configuration reads its design file, which names the patched RTL at the grade's period.
 signoff-runs-1232: $(GRADE_DESIGN)
 	@status=0; \
 	signoff run $(GRADE_CONFIG) --out $(BUILD)/signoff/$(TOP)_1232 -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
 	exit $$status
 
 clean:

@@ -13,7 +13,7 @@ GRADE_OWN = CHECK_ODB=$(GRADE_FINAL_ODB) SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)_123
 .PHONY: grade-own-checks grade-views grade-check-views grade-link-skew-table
 
 grade-own-checks: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory own-checks $(GRADE_OWN)
+	$(MAKE) --no-print-directory -k own-checks $(GRADE_OWN)
 
 # HAND-OFF VIEWS
 # The model sessions read TREE_SDC_FILE, which grade1232/config.mk sets to the grade's func SDC. The hand-off SDC
@@ -32,3 +32,24 @@ grade-check-views:
 # The grade's table from its own link-skew figures. RUN_NAME names the run, as for doc/link_skew.rst.
 grade-link-skew-table:
 	$(MAKE) --no-print-directory link-skew-table $(GRADE_OWN) LINK_SKEW_TABLE=$(GRADE_SKEW_TABLE)
+
+# WORST PATHS
+# The path classes (grade1232/paths.tcl) of the grade's final database for each mode, corner and check, with
+# sign-off's extracted parasitics of the last whole sign-off run (build/signoff/brm_slice_1232/parasitics/), every
+# endpoint below PATHS_SLACK_MAX ps. One report per mode, check and corner in $(BUILD)/grade1232/paths/. The twelve
+# sessions run four at a time; each fails the target if it fails.
+PATHS_SLACK_MAX ?= 20
+GRADE_PATHS_DIR := $(BUILD)/grade1232/paths
+GRADE_PATHS_RUNS := $(foreach mode,func shift,$(foreach check,setup hold,$(foreach corner,SS TT FF,$(mode)_$(check)_$(corner))))
+
+.PHONY: grade-paths
+grade-paths:
+	mkdir -p $(GRADE_PATHS_DIR)
+	@printf '%s\n' $(GRADE_PATHS_RUNS) | xargs -P 4 -I{} sh -c '\
+		set -- $$(echo {} | tr _ " "); \
+		MODE=$$1 CHECK=$$2 CORNER=$$3 ODB_FILE=$(GRADE_FINAL_ODB) SDC_FILE=$(GRADE_SDC_DIR)/$$1.sdc \
+		SPEF_FILE=$(abspath $(BUILD))/signoff/$(TOP)_1232/parasitics/$$3.spef SLACK_MAX=$(PATHS_SLACK_MAX) \
+		openroad -no_init -no_splash -threads 1 -exit grade1232/paths.tcl > $(GRADE_PATHS_DIR)/{}.txt 2>&1 \
+		|| { echo "grade-paths: {} failed, see $(GRADE_PATHS_DIR)/{}.txt"; exit 255; }'
+	@grep -h "^paths: worst" $(GRADE_PATHS_DIR)/*.txt > /dev/null
+	@for run in $(GRADE_PATHS_RUNS); do printf '%-18s %s\n' $$run "$$(grep '^paths: worst' $(GRADE_PATHS_DIR)/$$run.txt)"; done

@@ -41,31 +41,32 @@ multiplier stages, which the ECO did not touch; the command found none that diff
 Speed grade 1232
 ----------------
 
-Speed grade 1232 runs release 1.1's function at 1.232 GHz for the chip's faster bin (plan, Speed grade 1232). It is
-not yet released: its first routed database (run ``grade-r1``) still misses hold at two ``scan_in`` paths by up to
-2.9 ps and the slew limit on one crossbar net, as listed below. What follows is what the chip can plan on, from that
-run unless a figure names another.
+Speed grade 1232 runs release 1.1's function at 1.232 GHz for the chip's faster bin (plan, Speed grade 1232). Its
+figures come from run ``release-1.2``, a fresh clone's ``make signoff-1232`` whose sign-off gave ``SIGNOFF PASS``,
+unless a figure names another run. One own check misses: ``core_clk`` skew at SS is 81.1 ps against 80 ps, as
+given under Clock insertion below.
 
 - Outline and pins: those of release 1.0, held by the grade's ``[frozen]`` check (ports, pin shapes, pin order and
-  outline equal release 1.0's final database, run ``grade-r1``). The chip can place either grade in the same slot.
+  outline equal release 1.0's final database, run ``release-1.2``). The chip can place either grade in the same slot.
 - Clocks: ``core_clk`` 1.232 GHz (811.688 ps), the forwarded clocks 616 MHz with an 811.688 ps bit time, ``hclk``
   250 MHz as before. ``hclk`` must still not be faster than half of ``core_clk``.
 - Port budgets: ``rast_*`` keep 580 ps outside the block, since the chip's repeated routes do not get faster with
   the bin, so the block keeps 206.7 ps inside. AHB-Lite keeps 1.8 ns, and the scan ports keep release 1.1's budgets
   (446 ps in ``func``). The link window stays ±30 ps at the pins, and the board's recentring delay becomes half a
   bit, 405.8 ps.
-- Clock insertion: the own check ``clock_tree`` measured 305.5 ps of insertion and 69.9 ps of skew at SS, 232.6 and
-  55.4 ps at TT, and 191.9 and 47.2 ps at FF, against release 1.1's 307.2 and 44.2 ps at SS. The skew grew because
-  the lookup read pointer is clocked a branch level early. Sign-off's mean ``core_clk`` arrival at the registers is
-  270.0 ps at SS, 203.7 ps at TT and 166.8 ps at FF (release 1.0: 274.3, 204.7 and 165.7 ps), so the chip's
-  balance of the rasterizer's clock moves by 4.3 ps at SS at most. The mean ``hclk`` arrival is 113.6, 84.2 and
-  67.5 ps.
-- Power and drop: 54.10 mW at TT, of which 30.80 mW are the macros at the specification's 3.3 and 2.2 mW, and a static
-  drop of 1.91% (13.3 mV) on the worst rail, against 3%.
-- Link: the grade's skew table is ``doc/link_skew_1232.rst``, generated from run ``grade-r1``.
-- Spare cells: 546 spares in 78 clusters on a 16 um grid over the logic region (1.04% of the logic cells at
-  placement). Each cluster has an ``INVx2``, a ``BUFx4``, a ``NAND2x1``, a ``NOR2x1``, an ``OAI21x1``, an ``AO22x1``
-  (a mux with the inverter on its select) and an ``SDFHx1`` flop, with every input tied low by its own ``TIELOx1``
+- Clock insertion: the own check ``clock_tree`` measured 298.6 ps of insertion and 81.1 ps of skew at SS (over the
+  limit of 80 ps), 230.7 and 66.9 ps at TT, and 193.9 and 60.0 ps at FF, against release 1.1's 307.2 and 44.2 ps at
+  SS. The latest registers at SS are four spare flops and the earliest the lookup read pointer, which is clocked a
+  branch level early; without the spare flops the spread at SS is 76.2 ps. Sign-off's mean ``core_clk`` arrival at
+  the registers is 265.1 ps at SS, 200.1 ps at TT and 164.1 ps at FF (release 1.0: 274.3, 204.7 and 165.7 ps), so
+  the chip's balance of the rasterizer's clock moves by 9.2 ps at SS at most. The mean ``hclk`` arrival is 113.9,
+  84.5 and 67.8 ps.
+- Power and drop: 53.76 mW at TT, of which 30.80 mW are the macros at the specification's 3.3 and 2.2 mW, and a static
+  drop of 1.46% on VDD and 1.91% (13.4 mV) on VSS, against 3%.
+- Link: the grade's skew table is ``doc/link_skew_1232.rst``, generated from run ``release-1.2``.
+- Spare cells: 546 spares in 78 clusters on a 16 um grid over the logic region (1.04% of the 52,632 logic cells
+  at global placement, run ``release-1.2``). Each cluster has an ``INVx2``, a ``BUFx4``, a ``NAND2x1``, a
+  ``NOR2x1``, an ``OAI21x1``, an ``AO22x1`` (a mux with the inverter on its select) and an ``SDFHx1`` flop, with every input tied low by its own ``TIELOx1``
   and every output open. The spare flops are clocked from ordinary leaves of the ``core_clk`` tree and belong to no
   scan chain. The names are ``spare_cCC_rRR_KIND`` (``KIND`` is ``inv``, ``buf``, ``nand2``, ``nor2``, ``oai21``,
   ``ao22``, ``flop`` or ``tie``). A metal-only ECO reaches them as the plan describes (Spare cells).

@@ -330,3 +330,14 @@ The record of each run is the file of its name.
      - 0
      - 0 router markers
      - 66,480 at global route, 57%
+   * - ``release-1.2``
+     - ``9b38769`` (flow, fresh clone), ``633fa42`` (the grade's sign-off step)
+     - ``make signoff-1232`` from an empty build; the grade's ``SIGNOFF PASS`` (29 passed) and release run
+       ``SIGNOFF PASS`` (31 passed, at ``20eea90``); release 1.0's release run ``SIGNOFF PASS`` (30 passed); own check ``clock_tree`` of the grade fails
+       at SS (81.1 ps of 80)
+     - +3.85 (SS, sign-off)
+     - 0
+     - +2.88 (FF, sign-off, inside ``brm_out``)
+     - 0
+     - 0 router markers; drc 0; lvs pass
+     - 59,879, 8,405.3

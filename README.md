@@ -13,45 +13,64 @@ The routed block of release 1.1 (signal on M2 to M7), drawn from the ECO's datab
 database of run `release-1.1` gives the same picture, pixel for pixel. Four lookup macros stand west-centre with their
 pins to the east, eight bank macros lie in two rows along the north and south edges, and the logic lies between them.
 
-## Speed grade 1232 (release 1.2, not yet released)
+## Speed grade 1232 (release 1.2)
+
+![Routed grade 1232: the same outline, macros and pins as release 1.0](runs/release-1.2.png)
+
+The routed block of speed grade 1232 (signal on M2 to M7), drawn from the grade's final database of run
+`release-1.2`.
 
 Speed grade 1232 is release 1.1's function at 1.232 GHz (811.688 ps) for the chip's faster bin, implemented afresh in
 release 1.0's outline and pin positions, so that the chip can place either grade. It has its own sign-off
 configuration (`signoff/brm_slice_1232.toml`, with the locked `signoff/brm_slice_1232.limits.toml`), its own flow
-variant and hooks in `grade1232/`, and spare cells for metal-only ECOs. The plan (`doc/plan.rst`, Speed grade 1232)
-derives its budgets, and the runs so far are `grade-p1` to `grade-p3` and `grade-r1` (`runs/`).
+variant and hooks in `grade1232/`, and 546 spare cells for metal-only ECOs. The plan (`doc/plan.rst`, Speed grade
+1232) derives its budgets; the runs that decided it are `grade-p1` to `grade-p3`, `grade-r1`, `grade-r2` and
+`release-1.2` (`runs/`).
 
-State of the grade on its first routed database (run `grade-r1`, flow at `96d8cdb`, ECO at `d4b620b`):
+Release 1.2 is the build of run `release-1.2`: a fresh clone of commit `9b38769` with an empty build folder, where
+`make signoff-1232` built release 1.0's flow and ECO and the grade's flow, ECO and views at the pinned thread counts
+(14 and 12), and reached the grade's sign-off after 3 h 38 min. Its sign-off step ran by hand with `--record` at
+`633fa42`, which adds the missing rule for the grade's design file, and the release run at `20eea90`, which adds the
+grade's recorded figures and its link skew table from this run; neither changes a file that the flow reads
+(`runs/release-1.2.rst`).
 
-- `signoff run signoff/brm_slice_1232.toml` gave `SIGNOFF FAIL` with 27 checks passed. `equiv`, `frozen` (ports,
-  pins, pin order and outline equal release 1.0's final database), `clocks`, `sdc`, `drc`, `lvs`, `ir`, `bench`,
-  `gatesim`, `mutants` and `coverage` passed. Three failed:
-  - `slack`: hold misses by 2.25 ps at SS, 0.98 ps at TT and 2.95 ps at FF, on `scan_in[13]` and `scan_in[1]` into the
-    first register of their chains. Setup passes at every corner (+3.3 ps at SS).
-  - `electrical`: 26 pins at FF and 8 at TT over the 0.32 ns slew limit (worst 0.3445 ns), all on the load net of
-    one buffer behind the crossbar's write row register `u_xbar.wr_row[15]`.
-  - `record`: `runs/signoff.csv` holds no figures of the grade yet.
-- The grade's views pass `make grade-check-views`, and its link skew table is `doc/link_skew_1232.rst`.
-- Release 1.2 has not been made. `make signoff` now builds all three releases but has not yet been run as a whole;
-  its detailed routes run one at a time, because each peaks at about 26 GB.
+- The grade's configuration gave `SIGNOFF PASS` (29 passed), and its release run `SIGNOFF PASS` (31 passed, the planted fault
+  and the recorded figures included).
+- Release 1.0's configuration gave `SIGNOFF PASS` in its release run on the same build (30 passed), with every
+  figure equal to its recorded ones, and every own check of release 1.0 passed.
+- Release 1.1's ECO, made again on the same build, gave every recorded figure of its configuration and the same
+  `SIGNOFF OPEN` as in run `release-1.1`, with the `equiv` item of the command still open (209 registers undecided).
+  Running the grade's flow beside release 1.0's changed no figure of releases 1.0 and 1.1.
+- One own check of the grade misses: `clock_tree` reads 81.1 ps of `core_clk` skew at SS against 80 ps. The latest
+  registers are four spare flops (298.6 ps), the earliest the lookup read pointer (217.5 ps); without the 78 spare
+  flops the spread is 76.2 ps. The item is open (Status), so the grade does not yet meet every requirement.
+- The grade's views (`make grade-views`, in `build/views_1232/`) pass `make grade-check-views`, held to its link skew
+  table `doc/link_skew_1232.rst`, written from this run: every link wire within -6.1 to +8.7 ps at SS and -2.4 to
+  +3.5 ps at FF (limit ±30 ps), group clocks within 5.2 ps.
+- `make signoff` of all three releases was not run as one command. From this run's step times it is estimated at over
+  six hours, so `make signoff-base` and `make signoff-1232` build one release each.
 
-| Target | Limit | Release 1.1 (`release-1.1`) | Grade 1232 (`grade-r1`) |
+| Target | Limit | Release 1.1 (`release-1.1`) | Grade 1232 (`release-1.2`) |
 |---|---|---|---|
 | `core_clk` period | 892.857 ps; 811.69 ps for the grade | 892.857 ps | 811.688 ps |
 | Cycles per shot, latency | at most 560 and 22 | 514, 13 | 514, 13 |
-| Setup `func`, SS / TT / FF (ps) | 0 | +4.75 / +13.65 / +17.42 | +3.33 / +12.62 / +16.91 |
-| Hold `func`, SS / TT / FF (ps) | 0 | +10.23 / +9.85 / +3.43 | -2.25 / -0.98 / -2.95 (open) |
-| Setup `shift`, SS (ps) | 0 | +552.82 | +440.61 |
-| Slew | Liberty limits | 0 pins over | 26 pins over at FF, 8 at TT (open) |
-| Placed cells, logic cells | about 50,000 instances | 58,916, 49,017 | 59,683, 49,017 (546 of them spares) |
-| Utilization, SLVT share | SLVT at most 32% | 56.9%, 12.1% | 57.3%, 13.4% |
-| `core_clk` insertion, skew at SS | 350 ps, 80 ps | 307.2, 44.2 ps | 305.5, 69.9 ps |
-| Power at TT, static IR drop | at most 3% per rail | 48.65 mW, 1.72% | 54.10 mW (30.80 mW of macros), 1.91% |
-| Detailed route | no marker | 0 | 0 |
-| DRC, LVS | clean | 0 on 65 of 325 windows, pass | 0 on 65 of 325 windows, pass |
+| Setup `func`, SS / TT / FF (ps) | 0 | +4.75 / +13.65 / +17.42 | +3.85 / +12.98 / +17.16 |
+| Hold `func`, SS / TT / FF (ps) | 0 | +10.23 / +9.85 / +3.43 | +6.62 / +9.42 / +2.88 |
+| Setup `shift`, SS (ps) | 0 | +552.82 | +452.20 |
+| Slew, load | Liberty limits | 0 pins over | 0 pins over; worst 0.2948 ns (0.32), 15.1 fF (23.04) |
+| Placed cells, logic cells | about 50,000 instances | 58,916, 49,017 | 59,879, 49,017 (546 spares placed besides) |
+| Utilization, SLVT share | SLVT at most 32% | 56.9%, 12.1% | 57.3%, 13.5% |
+| `core_clk` insertion, skew at SS | 350 ps, 80 ps | 307.2, 44.2 ps | 298.6, 81.1 ps (skew open) |
+| `core_clk` insertion, skew at TT / FF | 350 ps, 80 ps | 229.5, 33.3 / 185.9, 27.6 ps | 230.7, 66.9 / 193.9, 60.0 ps |
+| Power at TT, static IR drop | at most 3% per rail | 48.65 mW, 1.72% | 53.76 mW (30.80 mW of macros), 1.91% |
+| Equivalence, frozen ports and outline | every register; no change | 8,769 of 8,978 (open) | 8,978 of 8,978; 0 changes against release 1.0 |
+| Detailed route | no marker | 0 | 0 (1 h 14 min 51 s at 12 threads) |
+| DRC, LVS | clean | 0 on 65 of 325 windows, pass | 0 on 65 of 325 windows (91,690 markers in 17 classes that stock blocks break too), pass |
+| Spare cells | about 1% of logic cells | none | 546 in 78 clusters on a 16 um grid, 1.04% |
 
-The grade's figures come from `signoff run` on the ECO's database and the own checks on it (`grade-r1`). The SRAM
-figures rest on abstract views and the specification's macro power, and are estimates.
+The grade's figures come from `signoff run` on the ECO's database and the own checks on it (`release-1.2`). The SRAM
+figures rest on abstract views and the specification's macro power, and are estimates. Releases 1.0 and 1.1 below are
+the base that `make` still builds.
 
 ## Release 1.1
 
@@ -84,8 +103,9 @@ found nothing to mend. The integration notes (`doc/integration.rst`, Release 1.1
 
 Release 1.0 is commit `d087328` with the build of run `closure-r1`, and the base that `make signoff` still rebuilds
 from the frozen sources: a clean `make signoff` gave `SIGNOFF PASS` with every own check passing (`closure-r1`), and
-`signoff run signoff/brm_slice.toml --release` then gave `SIGNOFF PASS` with 30 checks passed (`release-1.0`). Run
-`release-1.1` rebuilt the same database with the same figures.
+`signoff run signoff/brm_slice.toml --release` then gave `SIGNOFF PASS` with 30 checks passed (`release-1.0`). Runs
+`release-1.1` and `release-1.2` (beside the grade's flow) rebuilt the same database with the same figures, and
+release 1.0's release run gave `SIGNOFF PASS` (30 passed) in both.
 
 The hand-off views are built by `make views` (part of `make signoff`) in `build/views/`, and release 1.1's by
 `make eco-views` in `build/views_rounding/`: GDS, abstract LEF, Liberty models at SS and FF, the netlist, SPEF at SS
@@ -149,23 +169,26 @@ Closed:
   configuration but `equiv` (`release-1.1`).
 - Stand-alone hand-off SDC for each mode and corner, written by `write_sdc` from the final database and held by
   `make check-views` to plain SDC commands and to the mode's worst slacks (`rounding-r1`, `release-1.1`).
+- Speed grade 1232 from an empty build folder: its flow, spare cells, ECO and views, `SIGNOFF PASS` of its
+  configuration with `equiv` and the drop-in `frozen` check, and every own check but the skew at SS
+  (`release-1.2`).
 - The two mutants that sign-off's bench cannot catch: the bank write order check catches the round-robin mutant,
   and the `clear_all` mutant is proved equal to the original, on release 1.0's RTL (`proofs-r1`) and on the patched
   copy (`proofs-r2`). Sign-off still counts both as survivors, since its bench may not reach inside the design.
 
 Open:
 
-- Speed grade 1232 is not signed off. Run `grade-r1` missed hold at `scan_in[1]` and `scan_in[13]` by up to
-  2.95 ps and the slew limit on one crossbar write row net at FF. Run `grade-r2` gives the write row registers fanout
-  trees and the registers behind the input ports hold margin in the flow; on its routed database after the ECO, sign-off's
-  timing groups alone pass: setup +3.85 ps and hold +2.88 ps at the worst corners, no slew over (record `grade-r2`).
-  The other groups, the views and the own checks were not run on it. Release 1.2 needs its own clean `make signoff` and release runs. The whole `make signoff` of three
-  releases is estimated, not measured, at over five hours; `make signoff-base` and `make signoff-1232` build one
-  release each. Until `4f9640d` a fresh build of either target stopped at the floorplan under make's `-j2`.
+- Speed grade 1232: the own check `clock_tree` misses the skew limit at SS, 81.1 ps against 80 ps (run
+  `release-1.2`). Four spare flops in column 14 of the spare grid arrive after every logic register (up to 298.6 ps)
+  and the lookup read pointer arrives 21 ps before any other register (217.5 ps); without the spare flops the spread
+  is 76.2 ps. A routed ECO that moves those spare flops to earlier leaves, and the sign-off again, were not made.
+- `make signoff` of all three releases has not been run as one command; it is estimated from the step times of
+  `release-1.2` and `release-1.1` at over six hours. `make signoff-base` and `make signoff-1232` build one release
+  each.
 - `brm_slice_rounding:equiv:registers` (`signoff/pending`, a fault of the command): 209 of 8,978 registers of the
   solver's multiplier stages are undecided, none differs (`release-1.1`, `equiv-r1`). The stand-in is
   `eco/cones.py registers`. Release 1.1's release run cannot pass while it stands.
-- The worst hold, +3.43 ps at FF on `scan_in[1]` to the first register of chain 1 (+1.47 ps in release 1.0), rests on
+- Release 1.1's worst hold, +3.43 ps at FF on `scan_in[1]` to the first register of chain 1 (+1.47 ps in release 1.0), rests on
   three threshold swaps of release 1.0's ECO stage. A new route would give the scan input paths margin of their own.
 - The sign-off DRC ran on 65 of the die's 325 windows, as the command draws them.
 - All SRAM timing and power rest on the platform's abstract views and on the specification's macro power, so those
@@ -209,8 +232,8 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make eco-src`, `make eco-bench` | the patched copy of RTL, model and testbench in `build/eco/`, and the ECO configuration's lock, design and bench checks on it |
 | `make eco-synth`, `make eco-patch`, `make eco-round`, `make eco-views` | the rounding ECO: the patched RTL's synthesis, the changed registers and their cones, the ECO on release 1.0's database in the variant `rounding`, and release 1.1's views in `build/views_rounding/` |
 | `make eco-frozen-table` | `signoff/brm_slice_rounding.frozen.toml` written again from the ECO's results |
-| `make signoff` | the flows to GDS, the views, a whole `signoff run` and the own checks, for release 1.0, the rounding ECO and speed grade 1232, with one detailed route at a time (not yet run whole; outside CI) |
-| `make signoff-base`, `make signoff-1232` | the same for releases 1.0 and 1.1 alone (4 h 48 min at 14 threads in run `release-1.1`, as `make signoff` was then), or for the grade with release 1.0's flow that its frozen check needs |
+| `make signoff` | the flows to GDS, the views, a whole `signoff run` and the own checks, for release 1.0, the rounding ECO and speed grade 1232, with one detailed route at a time (not run whole; estimated at over six hours; outside CI) |
+| `make signoff-base`, `make signoff-1232` | the same for releases 1.0 and 1.1 alone (4 h 48 min at 14 threads in run `release-1.1`, as `make signoff` was then), or for the grade with release 1.0's flow that its frozen check needs (3 h 38 min to the grade's sign-off in run `release-1.2`, whose sign-off run took 27 min) |
 | `make own-checks` | link skew table, clock insertion and skew, utilization and SLVT share, scan shift through every chain, the four-state reset simulation and the IR drop per rail with its feed points |
 | `make macro-views` | the SRAM Liberty that sign-off reads, without the platform's stand-in power |
 | `make coverage` | line and branch coverage of the bench |
@@ -222,3 +245,4 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make grade-place-gp`, `make grade-place`, `make grade-cts`, `make grade-grt`, `make grade-final`, `make grade-eco` | the grade's flow up to each stage in the variant `grade1232` at `GRADE_CORES` (12) threads, and its threshold-swap ECO in the variant `grade1232_eco` that sign-off reads |
 | `make grade-early`, `make grade-check-floorplan` | `signoff run --early` and the floorplan and scan check with the spare cell check on the grade's placed database (`GRADE_PLACED_ODB`) |
 | `make grade-own-checks`, `make grade-views`, `make grade-check-views` | the own checks, views (`build/views_1232/`) and view checks of the grade, at its period and with its mode SDCs |
+| `make grade-paths`, `make grade-link-skew-table RUN_NAME=...` | the grade's path classes for each mode, check and corner on its final database with sign-off's parasitics (`build/grade1232/paths/`), and `doc/link_skew_1232.rst` from a run's link skew figures |

@@ -60,5 +60,58 @@ puts "eco: $swapped cells swapped to SL"
 report_worst_slack -max
 report_tns
 
+# SPARE FLOP LEAVES
+# The tree builder gave some spare flops leaves of their own and balanced them to the latest registers with dummy
+# loads. In run release-1.2, sign-off's parasitics at SS put the four spare flops of two such leaves, at the east end
+# of the spare grid, at 294.4 to 298.6 ps, the latest core_clk registers. The lookup read pointer, clocked a level
+# early on purpose, stands at 217.5 ps, so the skew was 81.1 ps against the 80 ps limit. A leaf buffer whose flops
+# are all spares therefore becomes the SL cell of the same footprint: its wires stay as routed, and its flops come
+# about 9 ps earlier (probe on that run's database and parasitics at SS), inside the spread of the working
+# registers. A leaf here is a buffer on a clock net whose loads are flops, clock gates and macros, and dummy loads:
+# inverters whose output drives nothing. The arrivals that this session prints are at SS with the flow's parasitics
+# and the constraints' derates, so they stand above the own clock_tree check's nominal figures.
+set block [ord::get_db_block]
+proc eco_leaf_loads { buffer } {
+  set registers {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { $inst eq $buffer } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDFH|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock] } {
+      lappend registers [$inst getName]
+    } elseif { [regexp {^(INV|CKINV)} $master] && [[$inst findITerm Y] getNet] eq "NULL" } {
+      continue
+    } else {
+      return {}
+    }
+  }
+  return $registers
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUF\S*_ASAP7_75t_)(L|R)$} $master -> stem] || [$inst findITerm Y] eq "NULL" } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set registers [eco_leaf_loads $inst]
+  if { [llength $registers] && [llength [lsearch -all -not $registers spare_*]] == 0 } {
+    dict set leaves [$inst getName] [list ${stem}SL $registers]
+  }
+}
+dict for {name leaf} $leaves {
+  lassign $leaf target registers
+  set before [lmap register $registers {format %.1f [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  replace_cell [get_cells $name] $target
+  set after [lmap register $registers {format %.1f [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  puts "eco: spare leaf $name to $target, [join $registers {, }] from $before to $after ps"
+}
+puts "eco: [dict size $leaves] spare flop leaves swapped to SL"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

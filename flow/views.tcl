@@ -11,7 +11,23 @@ set name $::env(DESIGN_NAME)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# A mode's SDC session reads the SEQ libraries with the clock gate's arcs unconditional, as sign-off does
+# (scripts/seq_liberty.tcl): otherwise shift mode leaves the registers behind clock gates unclocked, the mean clock
+# arrival that the helper's reference pins stand for is taken without them, and the hand-off shift SDC times hold up
+# to 0.6 ps off the mode SDC (release 1.0's views at SS, make check-views).
+if { [info exists ::env(VIEWS_MODE)] } {
+  source $::env(PROJECT_ROOT)/scripts/seq_liberty.tcl
+  define_corners $view_corner
+  foreach library $::env([string toupper $view_corner]_LIB_FILES) {
+    if { [string match *_SEQ_* [file tail $library]] } {
+      read_seq_liberty $library -corner $view_corner
+    } else {
+      read_liberty -corner $view_corner $library
+    }
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # HAND-OFF SDC

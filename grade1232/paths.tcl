@@ -43,39 +43,24 @@ set platform /opt/orfs/flow/platforms/asap7
 if {[info exists ::env(FLOW_HOME)]} {
   set platform $::env(FLOW_HOME)/platforms/asap7
 }
-# The clock gate's CLK to GCLK arcs carry the condition "(ENA) + (!ENA * SE)". With SE held at 1 in shift mode,
-# OpenSTA then passes no clock edge through the gate, and every register behind a clock gate drops out of shift timing
-# (run release-1.2: this script read shift hold at SS as +23.1 ps, sign-off as +16.53 ps at a register behind a bank's
-# occupancy gate). Sign-off times those arcs without the condition, so the SEQ libraries are read from copies
-# without it.
-set gate_condition {when : "(ENA) + (!ENA * SE)";}
+# The SEQ libraries are read as sign-off reads them, with the clock gate's arcs unconditional
+# (scripts/seq_liberty.tcl). Without that, shift timing left out every register behind a clock gate: on run
+# release-1.2's database and parasitics this script read shift hold at SS as +23.1 ps, sign-off +16.53 ps at a
+# register behind a bank's occupancy gate.
+source $root/scripts/seq_liberty.tcl
 foreach flavor {RVT LVT SLVT} {
   foreach name [list AO_${flavor}_${corner}_nldm_211120.lib.gz INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
       OA_${flavor}_${corner}_nldm_211120.lib.gz SEQ_${flavor}_${corner}_nldm_220123.lib \
       SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz] {
     set library $platform/lib/NLDM/asap7sc7p5t_$name
-    if {[string match SEQ_* $name]} {
-      if {[catch {
-        set channel [open $library]
-        set text [read $channel]
-        close $channel
-        set stripped [string map [list $gate_condition ""] $text]
-        if {$stripped eq $text} {
-          error "no clock gate condition found in $library"
-        }
-        set copy [file tempfile copy_name paths_seq.lib]
-        puts -nonewline $copy $stripped
-        close $copy
-        set library $copy_name
-      } message]} {
-        fail $message
+    if {[catch {
+      if {[string match SEQ_* $name]} {
+        read_seq_liberty $library
+      } else {
+        read_liberty $library
       }
-    }
-    if {[catch {read_liberty $library} message]} {
+    } message]} {
       fail $message
-    }
-    if {[string match SEQ_* $name]} {
-      file delete $library
     }
   }
 }

@@ -131,8 +131,17 @@ foreach threshold {LVT RVT SLVT} {
   }
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+# The SEQ libraries are read as sign-off reads them, with the clock gate's arcs unconditional, so that shift mode
+# times the registers behind clock gates (scripts/seq_liberty.tcl).
+source [file join [file dirname [info script]] seq_liberty.tcl]
 foreach library $libraries {
-  if {[catch {read_liberty $library} message]} {
+  if {[catch {
+    if {[string match *_SEQ_* [file tail $library]]} {
+      read_seq_liberty $library
+    } else {
+      read_liberty $library
+    }
+  } message]} {
     stop design "cannot read $library: $message"
   }
 }

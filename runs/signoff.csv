@@ -28,8 +28,8 @@ brm_slice_1232,hold_slack_ns,0.002881
 brm_slice_1232,max_delays_ns,0.81
 brm_slice_1232,multicycles,-1
 brm_slice_1232,period_ns,0.811688
-brm_slice_1232,power_mw,53.7571
-brm_slice_1232,setup_slack_ns,0.003847
+brm_slice_1232,power_mw,53.7829
+brm_slice_1232,setup_slack_ns,0.003849
 brm_slice_1232,synth_cells,54063
 brm_slice_1232,timed_endpoints,39543
 brm_slice_1232,wire_length_um,397904

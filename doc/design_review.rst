@@ -163,8 +163,8 @@ checks. The last column names the check and the run that covered each case, and 
      - serious
      - ``rast_*`` keeps 580 ps in the grade's limits, the block keeps 206.7 ps, and every ``rast_*`` port meets a flop
        at its pin.
-     - sign-off ``slack`` and ``sdc`` of the grade, with the ``rast_*`` port budgets: both pass in run
-       ``release-1.2``
+     - sign-off ``slack`` and ``sdc`` of the grade, with the ``rast_*`` port budgets: both pass in runs
+       ``release-1.2`` and ``release-1.2-eco``
    * - 21
      - The scan input hold margin could be met by a larger minimum input delay, which passes sign-off with the same
        silicon. Release 1.1's worst hold is +3.43 ps at FF on ``scan_in[1]``, and more SLVT cells or a later chain
@@ -173,24 +173,28 @@ checks. The last column names the check and the run that covered each case, and 
      - The grade keeps release 1.1's scan port budgets, and the margin comes from delay cells on the ``scan_in``
        paths.
      - sign-off hold in both modes at FF, and ``make grade-sdc-check`` (the grade's SDCs equal release 1.0's apart
-       from the period and the crossing bounds), in CI: hold passes at every corner in run ``release-1.2``, and
-       the worst ``scan_in`` hold at FF is +6.3 ps (``make grade-paths``), against release 1.1's +3.43 ps
+       from the period and the crossing bounds), in CI: hold passes at every corner in runs ``release-1.2`` and
+       ``release-1.2-eco``, and the worst ``scan_in`` hold at FF is +6.6 ps in ``release-1.2-eco`` (``make
+       grade-paths``), against release 1.1's +3.43 ps
    * - 22
      - Useful skew was bounded by the insertion cap (42.8 ps of headroom).
      - minor
      - Useful skew is bounded by the skew cap, with 35.8 ps of headroom at SS.
-     - own check ``clock_tree`` of the grade at SS, FF and TT: it fails at SS in run ``release-1.2`` with 81.1 ps,
-       whose ends are four spare flops and the lookup read pointer (an open item)
+     - own check ``clock_tree`` of the grade at SS, FF and TT: passes in run ``release-1.2-eco`` with 76.4 ps at SS,
+       from the lookup read pointer to the link launch flops. It failed in run ``release-1.2`` with 81.1 ps, whose
+       latest registers were spare flops on leaves of their own; the grade's ECO swaps those leaves to SL
    * - 23
      - The longest ``set_max_delay`` falls from 890 to 810 ps, so the bounded crossings lose 80 ps.
      - minor
      - Listed among the classes that may bind.
-     - sign-off ``sdc``, ``constrained`` and ``slack`` of the grade: pass in run ``release-1.2``
+     - sign-off ``sdc``, ``constrained`` and ``slack`` of the grade: pass in runs ``release-1.2`` and
+       ``release-1.2-eco``
    * - 24
      - The ``cells`` ceiling of 100,000 was questioned.
      - none
      - The ceiling is twice the estimate, and the size is reported against the estimate.
-     - sign-off ``size`` of the grade: passes in run ``release-1.2`` (49,017 of 100,000 cells)
+     - sign-off ``size`` of the grade: passes in runs ``release-1.2`` and ``release-1.2-eco`` (49,017 of 100,000
+       cells)
    * - 25
      - Two flat flows side by side need about 38 GB, and the grade's ``[frozen]`` check needs release 1.0's
        database.
@@ -203,12 +207,13 @@ checks. The last column names the check and the run that covered each case, and 
      - The locked testbench must run at the grade's period.
      - minor
      - The grade's design file gives 0.811688 ns, which sign-off passes as ``+period_ns``.
-     - sign-off ``bench`` and ``power`` of the grade: pass in run ``release-1.2``
+     - sign-off ``bench`` and ``power`` of the grade: pass in runs ``release-1.2`` and ``release-1.2-eco``
    * - 27
      - The mean ``core_clk`` insertion can move, which moves the chip's balance of the rasterizer clock.
      - minor
      - The integration notes give the grade's mean insertion against release 1.1's.
-     - own check ``clock_tree`` of the grade and sign-off's clock arrival, run ``release-1.2``: 265.1 ps at SS
+     - own check ``clock_tree`` of the grade and sign-off's clock arrival, runs ``release-1.2`` and
+       ``release-1.2-eco``: 265.1 ps at SS
        against release 1.0's 274.3 ps, in the integration notes
    * - 28
      - A pipeline stage between a crossbar request and its bank write moves the late rule's safe distance.
@@ -226,4 +231,4 @@ checks. The last column names the check and the run that covered each case, and 
      - not a fault
      - ``cfg_enable`` resets to 0 and arrives with the set, and ``rast_ready`` needs it at the start of a shot, so that
        shot waits.
-     - ``test=core_reset``: passes in the grade's sign-off bench, run ``release-1.2``
+     - ``test=core_reset``: passes in the grade's sign-off bench, runs ``release-1.2`` and ``release-1.2-eco``

@@ -42,33 +42,40 @@ Speed grade 1232
 ----------------
 
 Speed grade 1232 runs release 1.1's function at 1.232 GHz for the chip's faster bin (plan, Speed grade 1232). Its
-figures come from run ``release-1.2``, a fresh clone's ``make signoff-1232`` whose sign-off gave ``SIGNOFF PASS``,
-unless a figure names another run. One own check misses: ``core_clk`` skew at SS is 81.1 ps against 80 ps, as
-given under Clock insertion below.
+figures come from run ``release-1.2-eco``, the grade's ECO made again on the build of run ``release-1.2`` (a fresh
+clone's ``make signoff-1232``), whose sign-off gave ``SIGNOFF PASS`` and whose own checks all pass, unless a figure
+names another run.
 
 - Outline and pins: those of release 1.0, held by the grade's ``[frozen]`` check (ports, pin shapes, pin order and
-  outline equal release 1.0's final database, run ``release-1.2``). The chip can place either grade in the same slot.
+  outline equal release 1.0's final database, run ``release-1.2-eco``). The chip can place either grade in the same
+  slot.
 - Clocks: ``core_clk`` 1.232 GHz (811.688 ps), the forwarded clocks 616 MHz with an 811.688 ps bit time, ``hclk``
   250 MHz as before. ``hclk`` must still not be faster than half of ``core_clk``.
 - Port budgets: ``rast_*`` keep 580 ps outside the block, since the chip's repeated routes do not get faster with
   the bin, so the block keeps 206.7 ps inside. AHB-Lite keeps 1.8 ns, and the scan ports keep release 1.1's budgets
   (446 ps in ``func``). The link window stays ±30 ps at the pins, and the board's recentring delay becomes half a
   bit, 405.8 ps.
-- Clock insertion: the own check ``clock_tree`` measured 298.6 ps of insertion and 81.1 ps of skew at SS (over the
-  limit of 80 ps), 230.7 and 66.9 ps at TT, and 193.9 and 60.0 ps at FF, against release 1.1's 307.2 and 44.2 ps at
-  SS. The latest registers at SS are four spare flops and the earliest the lookup read pointer, which is clocked a
-  branch level early; without the spare flops the spread at SS is 76.2 ps. Sign-off's mean ``core_clk`` arrival at
+- Clock insertion: the own check ``clock_tree`` measured 293.9 ps of insertion and 76.4 ps of skew at SS (limit 80
+  ps), 226.5 and 62.7 ps at TT, and 190.2 and 56.4 ps at FF, against release 1.1's 307.2 and 44.2 ps at SS. The
+  earliest registers are the lookup read pointer, which is clocked a branch level early, and the latest at SS the
+  link launch flops. Leaf buffers that clock spare flops alone are SL cells, so that those flops stay inside that
+  spread (run ``release-1.2`` had them up to 298.6 ps and 81.1 ps of skew). Sign-off's mean ``core_clk`` arrival at
   the registers is 265.1 ps at SS, 200.1 ps at TT and 164.1 ps at FF (release 1.0: 274.3, 204.7 and 165.7 ps), so
   the chip's balance of the rasterizer's clock moves by 9.2 ps at SS at most. The mean ``hclk`` arrival is 113.9,
   84.5 and 67.8 ps.
-- Power and drop: 53.76 mW at TT, of which 30.80 mW are the macros at the specification's 3.3 and 2.2 mW, and a static
-  drop of 1.46% on VDD and 1.91% (13.4 mV) on VSS, against 3%.
-- Link: the grade's skew table is ``doc/link_skew_1232.rst``, generated from run ``release-1.2``.
+- Power and drop: 53.78 mW at TT, of which 30.80 mW are the macros at the specification's 3.3 and 2.2 mW, and a static
+  drop of 1.46% on VDD and 1.92% (13.4 mV) on VSS, against 3%.
+- Hold margin: the grade's worst hold is +2.88 ps at FF, a register path inside ``brm_out``
+  (``u_out.slot_direct[3][2]`` to ``u_out.sum_direct[3][2]``), and its worst ``scan_in`` hold at FF is +6.6 ps. The
+  sign-off command's notes on closing (ASAP7 at 20,000 cells and more) report hold inside a block 4 to 6 ps worse in
+  flat timing at a top than alone. The block was not timed flat at a top, so the chip's flat timing must read these
+  paths.
+- Link: the grade's skew table is ``doc/link_skew_1232.rst``, generated from run ``release-1.2-eco``.
 - Spare cells: 546 spares in 78 clusters on a 16 um grid over the logic region (1.04% of the 52,632 logic cells
   at global placement, run ``release-1.2``). Each cluster has an ``INVx2``, a ``BUFx4``, a ``NAND2x1``, a
   ``NOR2x1``, an ``OAI21x1``, an ``AO22x1`` (a mux with the inverter on its select) and an ``SDFHx1`` flop, with every input tied low by its own ``TIELOx1``
-  and every output open. The spare flops are clocked from ordinary leaves of the ``core_clk`` tree and belong to no
-  scan chain. The names are ``spare_cCC_rRR_KIND`` (``KIND`` is ``inv``, ``buf``, ``nand2``, ``nor2``, ``oai21``,
+  and every output open. The spare flops are clocked from leaves of the ``core_clk`` tree and belong to no scan
+  chain. The names are ``spare_cCC_rRR_KIND`` (``KIND`` is ``inv``, ``buf``, ``nand2``, ``nor2``, ``oai21``,
   ``ao22``, ``flop`` or ``tie``). A metal-only ECO reaches them as the plan describes (Spare cells).
 - Views: ``make grade-views`` writes the grade's views to ``build/views_1232/`` with the same files as release
   1.0's, and ``make grade-check-views`` holds them to the grade's skew table.
@@ -130,6 +137,13 @@ Points to note:
   rejects any command that is not SDC, and requires the worst setup and hold slack of the mode's own constraints
   within 0.01 ps. The files describe the block alone, and the chip's constraints must restate the budgets against the
   chip's clocks.
+- The mode SDC sessions and ``make check-views`` read the platform's SEQ libraries as sign-off does, without the
+  condition on the clock gate's ``CLK`` to ``GCLK`` arcs (``scripts/seq_liberty.tcl``). With it, a gate whose
+  ``SE`` is held at 1 passes no clock in OpenSTA, so in ``shift`` every register behind a clock gate lost its clock
+  and the mean arrival was taken without them. The shift SDCs of all three releases were written again in run
+  ``release-1.2-eco``: release 1.0's at SS now counts from ``u_lookup.read_pair`` instead of
+  ``u_lookup.port_data[30]``, and its worst shift hold with the hand-off file went from +10.727 to +11.323 ps, the
+  mode SDC's figure. A chip that read the earlier files should take these.
 - In the Liberty models of run ``closure-r1`` every ``blk_dg`` and every ``blk_clkg`` pin has arcs from
   ``core_clk``, because ``flow/views.tcl`` removes the forwarded clocks from the model session. The models carry no
   forwarded clock, so the top must create ``fclk0`` to ``fclk3`` on the instance's ``blk_clkg`` pins, as the block's

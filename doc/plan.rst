@@ -957,7 +957,10 @@ point.
 - A spare flop's clock pin joins ``core_clk`` at the port's net, ahead of every clock gate, so the tree builder
   clocks it from an ordinary leaf. The flops are not ``dont_touch``, because the tree builder stops on a
   ``dont_touch`` clock sink. Their ``D``, ``SI`` and ``SE`` are tied and ``QN`` is open, so they belong to no scan
-  chain.
+  chain. The tree builder gives some of them leaves of their own and balances those to the latest registers with
+  dummy loads, which took four spare flops past them at SS (run ``release-1.2``, 81.1 ps of skew). The grade's ECO
+  therefore makes a leaf buffer whose flops are all spares the SL cell of its footprint, about 9 ps earlier at SS
+  (run ``release-1.2-eco``).
 - An ECO reaches a spare on the metal layers alone. The spare's pins are taken off the tie net and joined to the
   nets of the change, the wires of every touched net are removed, and those nets are routed again incrementally
   (global route with ``-start_incremental`` and ``-end_incremental``, then detailed route), as a variant of its own

@@ -341,3 +341,15 @@ The record of each run is the file of its name.
      - 0
      - 0 router markers; drc 0; lvs pass
      - 59,879, 8,405.3
+   * - ``release-1.2-eco``
+     - ``dbd602c`` (the grade's ECO), ``aeba35a`` (views), ``4a4b210`` (release runs), on the build of
+       ``release-1.2``
+     - the grade's ECO with its spare flop leaves in SL, its sign-off with ``--record`` (``SIGNOFF PASS``, 29 passed)
+       and own checks (all pass, skew 76.4 ps at SS); the views of all three releases written again and checked; the
+       release runs of the grade (``SIGNOFF PASS``, 31 passed) and of release 1.0 (``SIGNOFF PASS``, 30 passed)
+     - +3.85 (SS, sign-off)
+     - 0
+     - +2.88 (FF, sign-off, inside ``brm_out``)
+     - 0
+     - 0 router markers; drc 0; lvs pass
+     - 59,879, 8,405.3

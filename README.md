@@ -18,39 +18,50 @@ pins to the east, eight bank macros lie in two rows along the north and south ed
 ![Routed grade 1232: the same outline, macros and pins as release 1.0](runs/release-1.2.png)
 
 The routed block of speed grade 1232 (signal on M2 to M7), drawn from the grade's final database of run
-`release-1.2`.
+`release-1.2`. Run `release-1.2-eco` changed the threshold flavour of five clock buffers in that database, and no
+placement or wire.
 
 Speed grade 1232 is release 1.1's function at 1.232 GHz (811.688 ps) for the chip's faster bin, implemented afresh in
 release 1.0's outline and pin positions, so that the chip can place either grade. It has its own sign-off
 configuration (`signoff/brm_slice_1232.toml`, with the locked `signoff/brm_slice_1232.limits.toml`), its own flow
 variant and hooks in `grade1232/`, and 546 spare cells for metal-only ECOs. The plan (`doc/plan.rst`, Speed grade
-1232) derives its budgets; the runs that decided it are `grade-p1` to `grade-p3`, `grade-r1`, `grade-r2` and
-`release-1.2` (`runs/`).
+1232) derives its budgets; the runs that decided it are `grade-p1` to `grade-p3`, `grade-r1`, `grade-r2`,
+`release-1.2` and `release-1.2-eco` (`runs/`).
 
 Release 1.2 is the build of run `release-1.2`: a fresh clone of commit `9b38769` with an empty build folder, where
 `make signoff-1232` built release 1.0's flow and ECO and the grade's flow, ECO and views at the pinned thread counts
 (14 and 12), and reached the grade's sign-off after 3 h 38 min. Its sign-off step ran by hand with `--record` at
 `633fa42`, which adds the missing rule for the grade's design file, and the release run at `20eea90`, which adds the
 grade's recorded figures and its link skew table from this run; neither changes a file that the flow reads
-(`runs/release-1.2.rst`).
+(`runs/release-1.2.rst`). Run `release-1.2-eco` then made the grade's ECO stage again on that build, with the clock
+leaves of spare flops swapped to SL (`grade1232/eco.tcl`), and ran the grade's sign-off with `--record`, its own
+checks, the views of all three releases, their view checks and the release runs of the grade and of release 1.0
+(`runs/release-1.2-eco.rst`). The figures below are that run's unless they name another.
 
 - The grade's configuration gave `SIGNOFF PASS` (29 passed), and its release run `SIGNOFF PASS` (31 passed, the planted fault
   and the recorded figures included).
-- Release 1.0's configuration gave `SIGNOFF PASS` in its release run on the same build (30 passed), with every
-  figure equal to its recorded ones, and every own check of release 1.0 passed.
+- Release 1.0's configuration gave `SIGNOFF PASS` in its release run on the same build with the views written again (30
+  passed), with every figure equal to its recorded ones; every own check of release 1.0 passed (`release-1.2`).
 - Release 1.1's ECO, made again on the same build, gave every recorded figure of its configuration and the same
   `SIGNOFF OPEN` as in run `release-1.1`, with the `equiv` item of the command still open (209 registers undecided).
   Running the grade's flow beside release 1.0's changed no figure of releases 1.0 and 1.1.
-- One own check of the grade misses: `clock_tree` reads 81.1 ps of `core_clk` skew at SS against 80 ps. The latest
-  registers are four spare flops (298.6 ps), the earliest the lookup read pointer (217.5 ps); without the 78 spare
-  flops the spread is 76.2 ps. The item is open (Status), so the grade does not yet meet every requirement.
+- Every own check of the grade passes. `clock_tree` reads 76.4 ps of `core_clk` skew at SS against 80 ps, from the
+  lookup read pointer (217.5 ps, clocked a branch level early on purpose) to the link launch flops (293.9 ps). In run
+  `release-1.2` it read 81.1 ps, because the tree builder had balanced some leaves that clock spare flops alone to
+  the latest registers, and four such spare flops arrived at up to 298.6 ps. The grade's ECO now swaps those leaf
+  buffers to the SL cell of the same footprint (five leaves, about 9 ps earlier), without new wires.
 - The grade's views (`make grade-views`, in `build/views_1232/`) pass `make grade-check-views`, held to its link skew
-  table `doc/link_skew_1232.rst`, written from this run: every link wire within -6.1 to +8.7 ps at SS and -2.4 to
-  +3.5 ps at FF (limit ±30 ps), group clocks within 5.2 ps.
+  table `doc/link_skew_1232.rst`, written from run `release-1.2-eco`: every link wire within -6.1 to +8.7 ps at SS
+  and -2.4 to +3.5 ps at FF (limit ±30 ps), group clocks within 5.2 ps.
+- The hand-off shift SDCs of all three releases were written again in run `release-1.2-eco`: their session now reads
+  the clock gates' arcs as sign-off does, so that the register their budgets count from is sign-off's. Release 1.0's earlier file at SS
+  was 0.6 ps of hold off the mode SDC in `shift`, which `make check-views` now catches; the other earlier files were
+  not checked so. `make
+  check-views` passes on the views of each release.
 - `make signoff` of all three releases was not run as one command. From this run's step times it is estimated at over
   six hours, so `make signoff-base` and `make signoff-1232` build one release each.
 
-| Target | Limit | Release 1.1 (`release-1.1`) | Grade 1232 (`release-1.2`) |
+| Target | Limit | Release 1.1 (`release-1.1`) | Grade 1232 (`release-1.2-eco`) |
 |---|---|---|---|
 | `core_clk` period | 892.857 ps; 811.69 ps for the grade | 892.857 ps | 811.688 ps |
 | Cycles per shot, latency | at most 560 and 22 | 514, 13 | 514, 13 |
@@ -60,15 +71,16 @@ grade's recorded figures and its link skew table from this run; neither changes 
 | Slew, load | Liberty limits | 0 pins over | 0 pins over; worst 0.2948 ns (0.32), 15.1 fF (23.04) |
 | Placed cells, logic cells | about 50,000 instances | 58,916, 49,017 | 59,879, 49,017 (546 spares placed besides) |
 | Utilization, SLVT share | SLVT at most 32% | 56.9%, 12.1% | 57.3%, 13.5% |
-| `core_clk` insertion, skew at SS | 350 ps, 80 ps | 307.2, 44.2 ps | 298.6, 81.1 ps (skew open) |
-| `core_clk` insertion, skew at TT / FF | 350 ps, 80 ps | 229.5, 33.3 / 185.9, 27.6 ps | 230.7, 66.9 / 193.9, 60.0 ps |
-| Power at TT, static IR drop | at most 3% per rail | 48.65 mW, 1.72% | 53.76 mW (30.80 mW of macros), 1.91% |
+| `core_clk` insertion, skew at SS | 350 ps, 80 ps | 307.2, 44.2 ps | 293.9, 76.4 ps |
+| `core_clk` insertion, skew at TT / FF | 350 ps, 80 ps | 229.5, 33.3 / 185.9, 27.6 ps | 226.5, 62.7 / 190.2, 56.4 ps |
+| Power at TT, static IR drop | at most 3% per rail | 48.65 mW, 1.72% | 53.78 mW (30.80 mW of macros), 1.92% |
 | Equivalence, frozen ports and outline | every register; no change | 8,769 of 8,978 (open) | 8,978 of 8,978; 0 changes against release 1.0 |
 | Detailed route | no marker | 0 | 0 (1 h 14 min 51 s at 12 threads) |
 | DRC, LVS | clean | 0 on 65 of 325 windows, pass | 0 on 65 of 325 windows (91,690 markers in 17 classes that stock blocks break too), pass |
 | Spare cells | about 1% of logic cells | none | 546 in 78 clusters on a 16 um grid, 1.04% |
 
-The grade's figures come from `signoff run` on the ECO's database and the own checks on it (`release-1.2`). The SRAM
+The grade's figures come from `signoff run` on the ECO's database and the own checks on it (`release-1.2-eco`); the
+detailed route's time is that of `release-1.2`. The SRAM
 figures rest on abstract views and the specification's macro power, and are estimates. Releases 1.0 and 1.1 below are
 the base that `make` still builds.
 
@@ -170,18 +182,20 @@ Closed:
 - Stand-alone hand-off SDC for each mode and corner, written by `write_sdc` from the final database and held by
   `make check-views` to plain SDC commands and to the mode's worst slacks (`rounding-r1`, `release-1.1`).
 - Speed grade 1232 from an empty build folder: its flow, spare cells, ECO and views, `SIGNOFF PASS` of its
-  configuration with `equiv` and the drop-in `frozen` check, and every own check but the skew at SS
-  (`release-1.2`).
+  configuration with `equiv` and the drop-in `frozen` check (`release-1.2`), and every own check after the spare
+  flop leaves' swap (`release-1.2-eco`).
 - The two mutants that sign-off's bench cannot catch: the bank write order check catches the round-robin mutant,
   and the `clear_all` mutant is proved equal to the original, on release 1.0's RTL (`proofs-r1`) and on the patched
   copy (`proofs-r2`). Sign-off still counts both as survivors, since its bench may not reach inside the design.
 
 Open:
 
-- Speed grade 1232: the own check `clock_tree` misses the skew limit at SS, 81.1 ps against 80 ps (run
-  `release-1.2`). Four spare flops in column 14 of the spare grid arrive after every logic register (up to 298.6 ps)
-  and the lookup read pointer arrives 21 ps before any other register (217.5 ps); without the spare flops the spread
-  is 76.2 ps. A routed ECO that moves those spare flops to earlier leaves, and the sign-off again, were not made.
+- Speed grade 1232: its `core_clk` skew at SS keeps 3.6 ps of margin (76.4 ps of 80, `release-1.2-eco`). Both ends
+  are placed on purpose (the early read pointer, the matched link leaves), so a change of the tree or the spare grid
+  must run `clock_tree` before anything else.
+- Hold at FF inside the block is thin: +2.88 ps in the grade (`release-1.2-eco`) and +1.47 ps in release 1.0
+  (`closure-r1`). The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing
+  at a top than alone; neither release was timed flat at a top (integration notes, Speed grade 1232).
 - `make signoff` of all three releases has not been run as one command; it is estimated from the step times of
   `release-1.2` and `release-1.1` at over six hours. `make signoff-base` and `make signoff-1232` build one release
   each.
@@ -242,7 +256,7 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make mutant-proofs` | the bank write order check (`make bank-order`) and the equivalence proof of the `clear_all` mutant (`make clear-all-proof`); about 14 minutes, outside CI |
 | `make eco-mutant-proofs` | both on release 1.1's patched copy of RTL, model and bench; 11 minutes in run `proofs-r2`, outside CI |
 | `make grade-design`, `make grade-sdc-check`, `make grade-bench` | speed grade 1232: its design file at 0.811688 ns, the check that `grade1232/*.sdc` equal what `grade1232/grade.py` writes from `constraints/`, and the grade configuration's lock, design and bench checks |
-| `make grade-place-gp`, `make grade-place`, `make grade-cts`, `make grade-grt`, `make grade-final`, `make grade-eco` | the grade's flow up to each stage in the variant `grade1232` at `GRADE_CORES` (12) threads, and its threshold-swap ECO in the variant `grade1232_eco` that sign-off reads |
+| `make grade-place-gp`, `make grade-place`, `make grade-cts`, `make grade-grt`, `make grade-final`, `make grade-eco` | the grade's flow up to each stage in the variant `grade1232` at `GRADE_CORES` (12) threads, and its threshold-swap ECO (setup swaps, and the clock leaves of spare flops to SL) in the variant `grade1232_eco` that sign-off reads |
 | `make grade-early`, `make grade-check-floorplan` | `signoff run --early` and the floorplan and scan check with the spare cell check on the grade's placed database (`GRADE_PLACED_ODB`) |
 | `make grade-own-checks`, `make grade-views`, `make grade-check-views` | the own checks, views (`build/views_1232/`) and view checks of the grade, at its period and with its mode SDCs |
 | `make grade-paths`, `make grade-link-skew-table RUN_NAME=...` | the grade's path classes for each mode, check and corner on its final database with sign-off's parasitics (`build/grade1232/paths/`), and `doc/link_skew_1232.rst` from a run's link skew figures |

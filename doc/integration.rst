@@ -50,7 +50,7 @@ names another run.
   outline equal release 1.0's final database, run ``release-1.2-eco``). The chip can place either grade in the same
   slot.
 - Clocks: ``core_clk`` 1.232 GHz (811.688 ps), the forwarded clocks 616 MHz with an 811.688 ps bit time, ``hclk``
-  250 MHz as before. ``hclk`` must still not be faster than half of ``core_clk``.
+  up to 250 MHz as before. ``hclk`` must still not be faster than half of ``core_clk``.
 - Port budgets: ``rast_*`` keep 580 ps outside the block, since the chip's repeated routes do not get faster with
   the bin, so the block keeps 206.7 ps inside. AHB-Lite keeps 1.8 ns, and the scan ports keep release 1.1's budgets
   (446 ps in ``func``). The link window stays ±30 ps at the pins, and the board's recentring delay becomes half a
@@ -167,14 +167,14 @@ Clocks
    * - ``hclk``
      - north, in the middle of the AHB group
      - in
-     - 250 MHz from the fabric, asynchronous to ``core_clk``
+     - from the fabric, asynchronous to ``core_clk``
    * - ``blk_clk0`` to ``blk_clk3``
      - east, in the middle of each lane group
      - out
      - forwarded clock, ``core_clk`` divided by two, stopped while no word is sent
 
-``hclk`` must not be faster than half of ``core_clk``, because the link session assumes that a two-cycle pulse of
-``hclk`` is seen in the core domain.
+``hclk`` may run at any frequency up to 250 MHz and half of ``core_clk``. The second limit comes from the link
+session, which assumes that a two-cycle pulse of ``hclk`` is seen in the core domain.
 
 The chip balances its ``core_clk`` tree against the slice's insertion delay. The own check ``clock_tree`` measured it
 over the 8,326 ``core_clk`` registers with sign-off's extracted parasitics and nominal delays. The SRAM clock pins are
@@ -300,6 +300,7 @@ Bring-up
    wait until ``STATUS[2]`` reads 0. The map RAM is not cleared by a reset.
 3. Write ``FULL_SCALE`` and the weights, then ``CTRL.enable``.
 4. Start the rasterizer.
+5. After every core reset, wait until ``STATUS[0]`` reads 1 and write the whole map again as in step 2.
 
 A map or configuration written while shots run takes effect as the interface note says. Rewrite the map after
 power-up and after any event that may have corrupted it. A record with bad parity is handled as a dead beam and

@@ -86,7 +86,8 @@ All ports are synchronous to the clock named in the table, except the resets and
      - 1
      - north
      - ``hclk``
-     - AHB clock, 250 MHz, asynchronous to ``core_clk``
+     - AHB clock, asynchronous to ``core_clk``. ``hclk`` may run at any frequency up to 250 MHz and half of
+       ``core_clk``
    * - ``hresetn``
      - in
      - 1
@@ -133,7 +134,7 @@ All ports are synchronous to the clock named in the table, except the resets and
 
 The rasterizer keeps ``rast_dose``, ``rast_tag`` and ``rast_last`` stable while ``rast_valid`` is high and the beat
 has not been taken. A beat is taken at each rising edge of ``core_clk`` where ``rast_valid`` and ``rast_ready`` are
-both high.
+both high. ``rast_valid`` may fall before its beat is taken, and that beat is then not taken.
 
 Defect record
 -------------
@@ -205,11 +206,14 @@ only when its last record is written, so the map is loaded in rows of four.
   used, so single transfers and incrementing bursts load the same records.
 - A write is taken with no wait state while the map FIFO (eight records) has room, and with wait states while it is
   full. A whole map is 4,096 writes, at least 4,096 ``hclk`` cycles (16.4 us at 250 MHz).
-- While the core link is not open (``STATUS[0]`` reads 0, as during a core reset), a map write ends with an ERROR
-  response and is dropped.
+- While the core link is not open (``STATUS[0]`` reads 0), a map write ends with an ERROR response and is dropped. A
+  core reset loses every map write that has not reached the macros, including writes that end with OKAY up to five
+  ``hclk`` cycles after ``core_rst_n`` falls, so rewrite the map after every core reset.
 - ``STATUS[2]`` reads 1 while written records still wait in the map FIFO.
 - Write the map with ``CTRL.enable`` low, since records already read ahead keep their old value (see Where requests
-  meet). After a pause with enable low the lookup starts again at beat 0, so it reads the new map.
+  meet). After a pause with enable low the lookup starts again at beat 0, so it reads the new map. To change the map
+  while shots run, write ``CTRL.enable`` 0, wait until ``STATUS[1]`` reads 0 and the rasterizer has then sent the last
+  beat of a shot, and write the map.
 
 Worked example
 ~~~~~~~~~~~~~~
@@ -270,8 +274,8 @@ another row or offset.
 With ``FS`` 240, a dose of 200 on beam 1234 and 0 on beam 1298, and no dose above ``FS`` among their neighbours, beam
 1234 sends level 0 in word 155 of the shot (the header is word 0). Beam 1298 receives the pending dose 200. Its low
 bits are ``1000``, a tie between 12 and 13, so it sends the even level 12 in bits 11:8 of word 163, which is
-``blk_d1[3:0] = 0xC`` (release 1.0 sent 13). A dose of 216 would give 13 and 232 would give 14. With offset 1 the
-record is ``0x00005449`` (bit 14 set, parity 0), and the dose reaches beam 1298 in the next shot.
+``blk_d1[3:0] = 0xC`` (release 1.0 sent 13). A dose of 216 gives 14, and so does 232. With offset 1 the record is
+``0x00005449`` (bit 14 set, parity 0), and the dose reaches beam 1298 in the next shot.
 
 The full scale is rounded by the same rule. With ``FS`` 104 (``0110 1000``) a beam above full scale sends 6, not 7,
 and with ``FS`` 120 it sends 8.
@@ -351,7 +355,9 @@ words. Words are 32 bits, and group ``g`` carries bits ``8g+7:8g`` of each word 
      - ``5'b10110``, flags, shot tag, beam count
 
 The beam count is eight times the number of beat words of the shot (4,096 for a whole shot). The flags are, from bit
-21 upwards: late, not good, dead, edge, framing, parity.
+21 upwards: late, not good, dead, edge, framing, parity. A beat word can hold the same bits as a trailer, so a receiver
+finds the trailer of a cut shot only by its framing flag, the header's tag and a beam count of eight times the beat
+words received.
 
 Each group's forwarded clock ``blk_clkg`` toggles at every core edge that sends a word, and the group's data change at
 that same edge. Both edges of ``blk_clkg`` therefore mark words, and the bit time is one core period (893 ps). No word
@@ -438,20 +444,23 @@ not used. Plain registers answer with no wait state.
      - record of beam ``n`` at ``0x4000 + 4n``
      - none
 
-Unmapped addresses read as zero, and writes to them or to read-only registers are ignored, all with an OKAY response.
+Bits outside the listed fields read 0, and writes to them are ignored. Unmapped addresses read as zero, and writes to
+them or to read-only registers are ignored, all with an OKAY response.
 A read of the map window returns zero.
 
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero. An ``IRQ_STATUS`` bit is set when a counter update
 from the core shows its counter larger than the previous update did. The counters live in the core domain, are cleared
-by a core reset and reach the registers a few ``hclk`` cycles after each trailer.
+by a core reset and reach the registers within 16 ``hclk`` cycles after each trailer.
 
 Configuration
 ~~~~~~~~~~~~~
 
 ``CTRL``, ``FULL_SCALE`` and the weights form one configuration set. A write to any of them sends the whole set to the
-core. The core takes the set it has received at the first beat of the next shot, so one shot never mixes two settings.
-``CTRL.enable`` is taken between shots: with enable low the input finishes the shot in progress and then holds
-``rast_ready`` low.
+core. A write while an earlier set is in flight is sent after it, so the core may skip sets written in quick
+succession, and the last one written always reaches it. The core takes the set it has received at the first beat of
+the next shot, so one shot never mixes two settings. ``CTRL.enable`` is taken between shots: with enable low the input
+finishes the shot in progress and then holds ``rast_ready`` low. While the input drops beats, enable low holds
+``rast_ready`` low at once, and the drop goes on when enable rises.
 
 Where requests meet
 -------------------
@@ -483,22 +492,27 @@ Where requests meet
      - Dropped, not-good flag when nonzero
    * - Configuration
      - Write during a shot
-     - Taken at the first beat of the next shot
+     - Taken at the first beat of the next shot. A set that reaches the core as beat 0 is taken may apply to that shot
+       or to the next
    * - AHB
      - Access while the core is in reset
      - Plain registers answer as usual and hold their values. A configuration write is sent when the core link opens.
-       A map write gets ERROR
+       A map write ends with ERROR while ``STATUS[0]`` reads 0. A core reset loses every map write that has not
+       reached the macros, including writes that end with OKAY up to five ``hclk`` cycles after ``core_rst_n`` falls,
+       so rewrite the map after every core reset
    * - AHB
      - Address phase while ``brm_csr`` is still in its synchronized reset, after ``hresetn`` has risen
      - Held with wait states and carried out when the reset ends
    * - Core link
      - AHB reset alone
      - The registers return to their defaults. The map FIFO and the configuration transfer are closed at both ends and
-       reopened after both ends have acknowledged. Map writes not yet taken by the core are dropped. The core keeps its
-       configuration, and a transfer cut by the reset leaves it unchanged or complete
+       reopened after both ends have acknowledged, and ``STATUS[0]`` reads 1 within 32 ``hclk`` cycles after the
+       reset ends. Map writes not yet taken by the core are dropped. The core keeps its configuration, and a transfer
+       cut by the reset leaves it unchanged or complete
    * - Core link
      - Core reset alone
-     - The core returns to the default configuration. When the link reopens, the registers send the whole set again
+     - The core returns to the default configuration. ``STATUS[0]`` reads 1 within 32 ``hclk`` cycles after the reset
+       ends. The registers then send the whole set again, and it reaches the core within 8 more
    * - Rasterizer port
      - Core reset
      - ``rast_ready`` is low from the third ``core_clk`` edge after ``core_rst_n`` falls (the reset synchronizer

@@ -48,6 +48,7 @@ include scripts/views.mk
 include scripts/proofs.mk
 include eco/eco.mk
 include grade1232/grade.mk
+include eco/csr.mk
 
 # LAYOUT CHECKS
 early: place macro-views

@@ -1,6 +1,7 @@
-# Convergent rounding as a functional ECO on release 1.0's final database. The start database, its constraints and
-# parasitics are copied into this variant as eco_start.*, and eco_patch.tcl is the patch that eco/cones.py wrote from
-# the netlists of release 1.0 and of the patched RTL.
+# A functional ECO on a final database: convergent rounding on release 1.0's (release 1.1), with the control block
+# mend (release 1.3), and the mend alone on the grade's (release 1.4). The start database and its constraints are
+# copied into this variant as eco_start.*, and eco_patch.tcl is the patch that eco/cones.py wrote from the start's
+# synthesized netlist and the patched RTL's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
 source $::env(RESULTS_DIR)/eco_patch.tcl
@@ -9,8 +10,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # START STATE
-# Every instance of release 1.0 keeps its place. Its status is restored once the new cells are legal. The pins of
-# every net are kept too, since only nets whose pins change are routed again.
+# Every instance of the start database keeps its place. Its status is restored once the new cells are legal. The
+# pins of every net are kept too, since only nets whose pins change are routed again.
 proc eco_net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -34,7 +35,7 @@ foreach net [$block getNets] {
     dict set start_pins [$net getName] [eco_net_pins $net]
   }
 }
-puts "eco: [dict size $start_status] instances in release 1.0"
+puts "eco: [dict size $start_status] instances in the start database"
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -56,7 +57,7 @@ proc eco_iterm { inst_name pin_name } {
   return $iterm
 }
 
-# The net that a patch reference names: a new net, or the net on a driver pin or port of release 1.0.
+# The net that a patch reference names: a new net, or the net on a driver pin or port of the start database.
 proc eco_net { reference } {
   lassign $reference kind name pin
   switch $kind {
@@ -101,7 +102,7 @@ foreach cell $eco_cells {
 puts "eco: [llength $new_insts] cells added"
 
 # NEW REGISTERS
-# A register that the patch adds is the scan twin of its synthesized flop, as in release 1.0, and takes the clock
+# A register that the patch adds is the scan twin of its synthesized flop, as in the flow, and takes the clock
 # leaf and scan enable of the nearest bit of its own bus. It enters that bit's chain just ahead of it, so only that
 # bit's SI moves.
 proc eco_neighbour { name } {
@@ -124,8 +125,31 @@ proc eco_neighbour { name } {
       set best_distance [expr { abs($other - $bit) }]
     }
   }
-  if { $best eq "" } {
-    error "eco: new register $name has no neighbour on its bus"
+  if { $best ne "" } {
+    return $best
+  }
+
+  # A register of a new bus takes the register whose name shares the longest start with its own, one of its own
+  # module. The control block's modules are each on one clock, with no clock gate.
+  set own [eco_db_name $name]
+  set best_length -1
+  foreach inst [$::block getInsts] {
+    set other [$inst getName]
+    if { ![string match SDFH* [[$inst getMaster] getName]] || [dict exists $::new_registers $other] } {
+      continue
+    }
+    set length 0
+    set limit [expr { min([string length $other], [string length $own]) }]
+    while { $length < $limit && [string index $other $length] eq [string index $own $length] } {
+      incr length
+    }
+    if { $length > $best_length || ($length == $best_length && $other < [$best getName]) } {
+      set best $inst
+      set best_length $length
+    }
+  }
+  if { $best eq "" || [string first . [string range $own $best_length end]] >= 0 } {
+    error "eco: new register $name has no neighbour in its module"
   }
   return $best
 }
@@ -232,7 +256,7 @@ close $removed_file
 
 # PLACEMENT
 # Each new cell starts at the mean of the cells it connects to, found over a few passes, and the legalizer then
-# moves it to the nearest free sites. Release 1.0's cells are locked meanwhile, so none of them moves.
+# moves it to the nearest free sites. The start database's cells are locked meanwhile, so none of them moves.
 proc eco_center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]

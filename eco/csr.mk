@@ -20,6 +20,13 @@ $(CSR_DESIGN): $(CSR_PATCH) $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv
 	patch -s -p1 -d $(CSR_SRC) <$(CSR_PATCH)
 	sed -e 's#"\(rtl\|tb\|model\)/#"$(CSR_SRC)/\1/#' $(CSR_SRC)/design.json >$@
 
+# The copy is made afresh whenever a patch changes, so synthesis follows the RTL's content, not its date.
+CSR_RTL_SUM := $(BUILD)/csr/rtl.sha256
+
+$(CSR_RTL_SUM): $(CSR_DESIGN)
+	cd $(CSR_SRC) && sha256sum rtl/*.sv >$(abspath $@).new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # BENCH
 # The interrupt test after the flag counters saturate takes over 65,535 shots, far beyond the bench's time, so it
 # runs on the RTL alone from its own plusarg. BENCH_SRC names another copy, to see it fail.
@@ -38,7 +45,7 @@ csr-saturation: $(CSR_DESIGN)
 # database's results folder. The changed registers come from the start's canonicalized RTL, the patch from the
 # start's synthesized netlist, and the ECO from a copy of the start's final database.
 define functional_eco
-$(FLOW_WORK)/results/asap7/brm_slice/$(1)/1_2_yosys.v: $(CSR_DESIGN)
+$(FLOW_WORK)/results/asap7/brm_slice/$(1)/1_2_yosys.v: $(CSR_RTL_SUM)
 	$(2) synth VERILOG_FILES="$$$$(echo $(abspath $(CSR_SRC))/rtl/*.sv)"
 
 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/patch/registers.txt: $(3)/1_2_yosys.v \

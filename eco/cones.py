@@ -324,11 +324,19 @@ def main():
     # only the new netlist has.
     old_registers = {name for name, (kind, _) in old.netlist.cells.items() if kind not in GATE_TYPES}
     new_registers = {name for name, (kind, _) in new.netlist.cells.items() if kind not in GATE_TYPES}
-    if old_registers - new_registers:
-        raise SystemExit(f"cones: registers or macros removed: {sorted(old_registers - new_registers)[:10]}")
     added_registers = new_registers - old_registers
     with open(registers_path) as handle:
         unproven = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+
+    # Synthesis merges equal registers, and may keep the other one of a pair in the new netlist (the top bits of a
+    # binary and a Gray count). A register of the start whose RTL register kept its next state stays in the
+    # database.
+    removed = sorted(old_registers - new_registers)
+    changed_removed = [name for name in removed if name.split("$")[0] in set(unproven)]
+    if changed_removed or any(old.netlist.cells[name][0].startswith("fake") for name in removed):
+        raise SystemExit(f"cones: changed registers or macros removed: {(changed_removed or removed)[:10]}")
+    for name in removed:
+        print(f"cones: register {name} of the start is merged away in the new netlist, with its next state unchanged")
     by_rtl_name = defaultdict(list)
     for instance in new_registers:
         by_rtl_name[instance.split("$")[0]].append(instance)

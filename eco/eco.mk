@@ -107,7 +107,8 @@ ROUND_OWN = CHECK_ODB=$(abspath $(ROUND_RESULTS))/6_final.odb SIGNOFF_OUT=$(BUIL
 # signoff/brm_slice_rounding.frozen.toml is committed. This target writes it again from the ECO's results.
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ROUND_RESULTS)/6_final.gds
-	python3 eco/frozen_table.py $(ROUND_RESULTS)/eco_removed.txt $(ROUND_PATCH) signoff/$(TOP)_rounding.frozen.toml
+	python3 eco/frozen_table.py rounding $(RELEASE_RESULTS)/6_final.odb $(ROUND_RESULTS)/eco_removed.txt $(ROUND_PATCH) \
+		signoff/$(TOP)_rounding.frozen.toml
 
 # HAND-OFF VIEWS OF RELEASE 1.1
 ROUND_VIEWS_DIR := $(abspath $(BUILD)/views_rounding)

@@ -42,6 +42,14 @@ module reset_x_tb;
   localparam int  RESET_HCLK  = 8;
   localparam int  WATCH_CORE  = 1600;
 
+  // POWER-UP STATE
+  // With +power_up the slice is the only slave from power-up on, so hready follows hreadyout through the reset,
+  // and the AHB side starts with a write to CTRL in its data phase, the reset synchronizer low and no reset seen.
+  // The resets last 20 hclk cycles, and hreadyout must be high from the fourth edge on.
+  localparam int  POWER_UP_RESET_HCLK = 20;
+  localparam int  POWER_UP_READY_EDGE = 4;
+  bit power_up = 1'b0;
+
   // PORTS
   logic        core_clk      = 1'b0;
   logic        hclk          = 1'b0;
@@ -74,6 +82,22 @@ module reset_x_tb;
 
   // A single slave closes its own transfers; hready is held high until the resets end.
   logic bus_running = 1'b0;
+
+  initial begin
+    if ($test$plusargs("power_up")) begin
+      power_up = 1'b1;
+      bus_running = 1'b1;
+      ahb_hwdata = 32'h0000_0001;
+      dut.u_hclk_rst_sync.meta = 1'b0;
+      dut.u_hclk_rst_sync.q = 1'b0;
+      dut.u_csr.u_ahb.running = 1'b0;
+      dut.u_csr.u_ahb.data_valid = 1'b1;
+      dut.u_csr.u_ahb.data_write = 1'b1;
+      dut.u_csr.u_ahb.data_map = 1'b0;
+      dut.u_csr.u_ahb.data_register = 1'b1;
+      dut.u_csr.u_ahb.data_index = 12'd0;
+    end
+  end
   assign ahb_hready = bus_running ? ahb_hreadyout : 1'b1;
 
   brm_slice dut (
@@ -222,10 +246,40 @@ module reset_x_tb;
     rast_valid = 1'b0;
   endtask
 
+  // A data phase that nobody started is held or carried out
+  task automatic power_up_sequence();
+    logic [31:0] data;
+    for (int edge_number = 1; edge_number <= POWER_UP_RESET_HCLK; edge_number++) begin
+      @(negedge hclk);
+      if (edge_number >= POWER_UP_READY_EDGE && ahb_hreadyout !== 1'b1) begin
+        errors++;
+        if (errors <= 20)
+          $display("hreadyout %b after hclk edge %0d of the reset", ahb_hreadyout, edge_number);
+      end
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge hclk);
+    hresetn    = 1'b1;
+    watching   = 1'b1;
+    repeat (8) @(negedge hclk);
+    ahb_read(16'h0000, data);
+    if (data !== 32'h0) begin
+      errors++;
+      $display("CTRL reads %h after the resets, expected 0", data);
+    end
+    if (errors == 0) $display("RESET_X PASS");
+    else $display("RESET_X FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] data;
     int          tries;
+
+    #0;
+    if (power_up) power_up_sequence();
 
     // both resets with the clocks running
     repeat (RESET_HCLK) @(negedge hclk);
@@ -290,16 +344,19 @@ if ! iverilog -g2012 -o "$folder/reset_x.vvp" -s reset_x_tb -P reset_x_tb.CORE_P
   fail "compile error, see $folder/compile.log"
 fi
 
+# Every start at X, then the power-up state.
 start=$(date +%s)
-vvp -n "$folder/reset_x.vvp" > "$folder/run.log" 2>&1
-status=$?
+for run in unknown power_up; do
+  vvp -n "$folder/reset_x.vvp" "+$run" > "$folder/$run.log" 2>&1
+  status=$?
+  echo "--- $run"
+  tail -n 25 "$folder/$run.log"
+  if [ "$status" -ne 0 ]; then
+    fail "vvp exit status $status in the $run run"
+  fi
+  if [ "$(grep -c '^RESET_X PASS$' "$folder/$run.log")" -ne 1 ] || grep -q 'RESET_X FAIL' "$folder/$run.log"; then
+    fail "unknown outputs or a failed check in the $run run, see $folder/$run.log"
+  fi
+done
 seconds=$(( $(date +%s) - start ))
-tail -n 25 "$folder/run.log"
-
-if [ "$status" -ne 0 ]; then
-  fail "vvp exit status $status"
-fi
-if [ "$(grep -c '^RESET_X PASS$' "$folder/run.log")" -ne 1 ] || grep -q 'RESET_X FAIL' "$folder/run.log"; then
-  fail "unknown outputs or a failed check, see $folder/run.log"
-fi
 echo "reset_x: PASS in ${seconds} s"

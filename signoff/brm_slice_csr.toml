@@ -12,3 +12,22 @@ variant = "csr"
 synth = "build/flow/results/asap7/brm_slice/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/brm_slice/$variant/6_final.odb"
 gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
+
+# FAULTS
+# make csr-check-views times the hand-off netlist with its SPEF, and the fault's copy of the project leaves out built
+# files over 1 MB unless needs names them.
+[[fault]]
+name = "dropped_link_arc"
+build = "tclsh tests/cases/drop_link_arc.tcl build/views_csr/brm_slice_slow.lib build/views_csr/brm_slice_slow.lib"
+command = "make csr-check-views"
+needs = ["build/views_csr/brm_slice.v", "build/views_csr/brm_slice_slow.spef", "build/views_csr/brm_slice_fast.spef"]
+says = "blk_d2[5] has no core_clk arc"
+release = true
+
+[[fault]]
+name = "handoff_sdc_sources_a_file"
+build = "tclsh tests/cases/source_missing_file.tcl build/views_csr/brm_slice_func_slow.sdc build/views_csr/brm_slice_func_slow.sdc"
+command = "make csr-check-views"
+needs = ["build/views_csr/brm_slice.v", "build/views_csr/brm_slice_slow.spef", "build/views_csr/brm_slice_fast.spef"]
+says = "invalid command name \"source\""
+release = true

@@ -340,8 +340,13 @@ def main():
     by_rtl_name = defaultdict(list)
     for instance in new_registers:
         by_rtl_name[instance.split("$")[0]].append(instance)
+    old_by_rtl_name = {instance.split("$")[0] for instance in old_registers}
     changed = []
     for name in unproven:
+        # Synthesis removes a register that nothing reads, such as the weight bits that the solver leaves unused.
+        if name not in by_rtl_name and name not in old_by_rtl_name:
+            print(f"cones: RTL register {name} has no register in either netlist")
+            continue
         if name not in by_rtl_name:
             raise SystemExit(f"cones: RTL register {name} has no register in the netlist")
         for instance in by_rtl_name[name]:

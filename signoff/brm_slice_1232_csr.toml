@@ -21,6 +21,29 @@ synth = "build/flow/results/asap7/brm_slice/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/brm_slice/$variant/6_final.odb"
 gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
 
+# ECO TARGETS
+# Set from the patch before the ECO ran (eco_patch.tcl): 192 cells, of which 8 are registers, replace the 415
+# gates of the grade's netlist that fed only the changed registers, and the removed count leaves a quarter more for
+# buffers that the flow may have added to those cones. Threshold swaps add no cell, and no cell of the start may
+# move. The nets with changed pins are at most the patch's 192 new nets, the 113 nets that it reads, the
+# 48 D inputs, three nets for each new register and two inputs of each removed gate, 1207 in all, and at
+# most as many neighbours that cross a new cell may be routed again with them.
+[[goal]]
+figure = "cells_added"
+max = 192
+
+[[goal]]
+figure = "cells_removed"
+max = 519
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2414
+
 # FAULTS
 # make grade-csr-check-views times the hand-off netlist with its SPEF, and the fault's copy of the project leaves out
 # built files over 1 MB unless needs names them.

@@ -1,7 +1,7 @@
 # Release 1.3: release 1.1 with the control block mend (eco/csr_mend.patch), made with the convergent rounding as one
 # ECO on release 1.0's final database (eco/rounding.tcl, make csr-eco). The RTL, model and testbench are the patched
 # copy (make csr-src).
-include = ["signoff/brm_slice.limits.toml", "signoff/brm_slice.block.toml", "signoff/brm_slice.modes.toml"]
+include = ["signoff/brm_slice.limits.toml", "signoff/brm_slice.block.toml", "signoff/brm_slice.modes.toml", "signoff/brm_slice_csr.frozen.toml"]
 design = "build/csr/design.json"
 
 [vars]
@@ -12,6 +12,29 @@ variant = "csr"
 synth = "build/flow/results/asap7/brm_slice/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/brm_slice/$variant/6_final.odb"
 gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
+
+# ECO TARGETS
+# Set from the patch before the ECO ran (eco_patch.tcl): 1004 cells, of which 21 are registers, replace the 477
+# gates of release 1.0's netlist that fed only the changed registers, and the removed count leaves a quarter more for
+# buffers that the flow may have added to those cones. Threshold swaps add no cell, and no cell of the start may
+# move. The nets with changed pins are at most the patch's 1004 new nets, the 382 nets that it reads, the
+# 57 D inputs, three nets for each new register and two inputs of each removed gate, 2460 in all, and at
+# most as many neighbours that cross a new cell may be routed again with them.
+[[goal]]
+figure = "cells_added"
+max = 1004
+
+[[goal]]
+figure = "cells_removed"
+max = 597
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4920
 
 # FAULTS
 # make csr-check-views times the hand-off netlist with its SPEF, and the fault's copy of the project leaves out built

@@ -103,8 +103,9 @@ run ``closure-r1`` (its ``bench`` and ``gatesim`` checks), on the database that 
        old records, and an old record for a beam can overwrite a newer one.
      - serious
      - A link session closes both ends of every crossing on either reset and reopens them only after both ends have
-       acknowledged. The configuration transfer register has no reset, so a cut transfer is complete or absent.
-     - ``test=ahb_reset``
+       acknowledged. The configuration transfer register has no reset, so a cut transfer is complete or absent, and
+       the core takes a set only while its session is open.
+     - ``test=ahb_reset``; ``test=core_reset`` of releases 1.3 and 1.4 (a set in flight at a core reset)
    * - 15
      - An asynchronous reset assertion into synchronous-reset logic can reach the address flop of a lookup macro a
        cycle before its write enable, and write a map row to the wrong address.
@@ -125,7 +126,9 @@ run ``closure-r1`` (its ``bench`` and ``gatesim`` checks), on the database that 
        ``brm_csr`` is still in its synchronized reset, and is lost.
      - serious
      - The address phase is captured outside the synchronized reset, and the data phase waits until the reset ends.
-     - ``test=ahb_reset``
+       A data phase that waits there with no transfer selected at either of the last two edges is dropped, so the
+       registers' power-up state cannot hold ``ahb_hready`` low.
+     - ``test=ahb_reset``; the power-up run of ``make reset-x`` for releases 1.3 and 1.4
    * - 18
      - A shot cut at beat 198 sends 201 words, so the forwarded clocks park high and every later shot starts on a
        falling edge.

@@ -449,8 +449,9 @@ them or to read-only registers are ignored, all with an OKAY response.
 A read of the map window returns zero.
 
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero. An ``IRQ_STATUS`` bit is set when a counter update
-from the core shows its counter larger than the previous update did. The counters live in the core domain, are cleared
-by a core reset and reach the registers within 16 ``hclk`` cycles after each trailer.
+from the core reports a trailer with that flag since the previous update, also once its counter has saturated. The
+counters live in the core domain, are cleared by a core reset and reach the registers within 16 ``hclk`` cycles after
+each trailer.
 
 Configuration
 ~~~~~~~~~~~~~

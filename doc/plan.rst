@@ -213,15 +213,18 @@ A link session guards all three (see Resets).
 
 - The address-phase registers have no reset and load only when ``ahb_hready`` is high. Outside the case of a transfer
   that arrives while ``brm_csr`` is still in its synchronized reset, ``ahb_hreadyout`` is high during reset, and a
-  transfer stalled when the reset comes is dropped.
+  transfer stalled when the reset comes is dropped. A transfer that a master starts after ``hresetn`` rises waits at
+  most two edges in the synchronized reset, so a data phase that waits there with no transfer selected at either of
+  the last two edges is dropped. The power-up state of these registers therefore cannot hold ``ahb_hready`` low.
 - The configuration set is sent when a register of it is written and the handshake is idle. Only a session that was
   ended from the core side (a core reset) sends the set again. ``STATUS[1]`` reads 1 from a core reset until the set
-  has been sent.
+  has been sent. The core takes a set only while its session is open, so a request still high when the core leaves
+  reset is acknowledged without effect, and the core keeps its defaults until the set is sent again.
 - The core takes the FIFO head into a register before it assembles a row. A row takes about five core cycles, far
   less than four AHB writes.
-- A counter snapshot is sent after each trailer and whenever a session opens. The core marks which counters
-  increased since the previous snapshot and sends those bits with it, so the first snapshot after a core reset sets no
-  interrupt bit. A counter update wins over a write-one-to-clear of the same ``IRQ_STATUS`` bit at one edge.
+- A counter snapshot is sent after each trailer and whenever a session opens. The core marks each flag that a trailer
+  has carried since the previous snapshot and sends those bits with it, so a flag is reported after its counter has
+  saturated, and the first snapshot after a core reset sets no interrupt bit. A counter update wins over a write-one-to-clear of the same ``IRQ_STATUS`` bit at one edge.
 - Map writes in the two or three ``hclk`` cycles before the AHB side sees a core reset get OKAY and are lost with the
   closing session. Software reloads the map after a core reset anyway, since the map RAM is not cleared.
 

@@ -33,7 +33,7 @@ not_run() {
 
 # SRAM VIEWS AND PATCHED COPY
 # Built once ahead of the parallel steps, which all read them.
-step views make --no-print-directory macro-views eco-src grade-design
+step views make --no-print-directory macro-views eco-src grade-design csr-src
 
 # FLOW
 # Global placement only. Both layout checks read the legalized copy of that
@@ -93,9 +93,17 @@ step eco-bench make --no-print-directory eco-bench &
 step grade-bench make --no-print-directory grade-bench &
 wait
 
+# CONTROL BLOCK MEND
+# The bench of the mended copy, its interrupt test after the flag counters saturate, and the reset simulation with
+# its power-up run.
+step csr-bench make --no-print-directory csr-bench &
+step csr-saturation make --no-print-directory csr-saturation &
+step csr-reset-x make --no-print-directory reset-x RTL_DIR=build/csr/src/rtl RESET_X_DIR=build/reset_x_csr &
+wait
+
 # LOGS AND COUNT
 steps=(views function coverage place-gp legalize early floorplan eco-bench grade-sdc grade-place-gp grade-legalize grade-early
-  grade-floorplan grade-bench)
+  grade-floorplan grade-bench csr-bench csr-saturation csr-reset-x)
 passed=0
 failed=0
 names=()

@@ -68,6 +68,7 @@ $(FLOW_WORK)/results/asap7/brm_slice/$(1)/6_1_route.odb: $(4)/6_final.odb \
 	mkdir -p $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/brm_slice/$(1))
 	cp $(4)/6_final.odb $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_start.odb
 	cp $(4)/6_1_fill.sdc $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_start.sdc
+	cp $(4)/6_final.spef $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_start.spef
 	$(2) run RUN_SCRIPT=$(abspath eco/rounding.tcl) RUN_LOG_NAME_STEM=eco_round
 
 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_route.spef: $(FLOW_WORK)/results/asap7/brm_slice/$(1)/6_1_route.odb \

@@ -85,6 +85,7 @@ $(ROUND_RESULTS)/6_1_route.odb: $(RELEASE_RESULTS)/6_final.odb $(ROUND_PATCH) ec
 	mkdir -p $(ROUND_DIRS)
 	cp $(RELEASE_RESULTS)/6_final.odb $(ROUND_RESULTS)/eco_start.odb
 	cp $(RELEASE_RESULTS)/6_1_fill.sdc $(ROUND_RESULTS)/eco_start.sdc
+	cp $(RELEASE_RESULTS)/6_final.spef $(ROUND_RESULTS)/eco_start.spef
 	$(ORFS_ROUND) run RUN_SCRIPT=$(abspath eco/rounding.tcl) RUN_LOG_NAME_STEM=eco_round
 
 $(ROUND_RESULTS)/eco_route.spef: $(ROUND_RESULTS)/6_1_route.odb eco/extract.tcl

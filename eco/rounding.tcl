@@ -254,6 +254,47 @@ set removed_file [open $::env(RESULTS_DIR)/eco_removed.txt w]
 puts $removed_file [join [lsort $removed] "\n"]
 close $removed_file
 
+# HOLD BUFFERS
+# A new cone that starts at an input port lacks the hold buffers that the flow put behind that port. Each changed
+# endpoint and new register input is timed with the start's parasitics and no wire on the new nets, which only makes
+# hold worse, and a pin under the target gets BUFx2 cells in R ahead of it, placed and routed with the new cells.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_start.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set hold_buffer_target 5.0
+set hold_pins {}
+foreach endpoint $eco_endpoints {
+  lassign [lindex $endpoint 0] kind inst_name pin_name
+  lappend hold_pins [list $inst_name $pin_name]
+}
+foreach register $eco_registers {
+  lappend hold_pins [list [lindex $register 0] D]
+}
+set hold_buffers 0
+foreach hold_pin $hold_pins {
+  lassign $hold_pin inst_name pin_name
+  set pin [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"]
+  set location [[$block findInst [eco_db_name $inst_name]] getLocation]
+  set microns [lmap value $location { expr { double($value) / [$block getDbUnitsPerMicron] } }]
+  for { set count 0 } { $count < 4 } { incr count } {
+    set slack [get_property $pin slack_min]
+    if { $slack eq "INF" || $slack >= $hold_buffer_target } {
+      break
+    }
+    set name eco_hold_$hold_buffers
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $microns -buffer_name $name \
+      -net_name eco_hold_net_$hold_buffers
+    lappend new_insts [$block findInst $name]
+    incr hold_buffers
+    puts "eco: hold buffer $name ahead of $inst_name/$pin_name, which had [format %.2f $slack] ps"
+  }
+}
+puts "eco: $hold_buffers hold buffers added"
+
 # PLACEMENT
 # Each new cell starts at the mean of the cells it connects to, found over a few passes, and the legalizer then
 # moves it to the nearest free sites. The start database's cells are locked meanwhile, so none of them moves.
@@ -442,6 +483,8 @@ foreach inst $new_insts {
   }
 }
 
+# A start cell that abuts a new one may lose the access point of a pin whose wire stays, and the router then stops
+# (DRT-1231), so the signal nets of such cells are routed again too. Clock nets keep their wires.
 proc eco_crosses_new_cell { x0 y0 x1 y1 } {
   for { set tx [expr { $x0 / $::footprint_tile }] } { $tx <= $x1 / $::footprint_tile } { incr tx } {
     for { set ty [expr { $y0 / $::footprint_tile }] } { $ty <= $y1 / $::footprint_tile } { incr ty } {
@@ -493,8 +536,20 @@ proc eco_wire_blocks { wire } {
   return 0
 }
 
+set beside_cells {}
+foreach inst [$block getInsts] {
+  if { [dict exists $new_names [$inst getName]] || [regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [eco_crosses_new_cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+    dict set beside_cells [$inst getName] 1
+  }
+}
+
 set route_nets {}
 set crossing_nets 0
+set beside_nets 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -510,6 +565,15 @@ foreach net [$block getNets] {
     set changed 1
     incr crossing_nets
   }
+  if { !$changed && [$net getSigType] eq "SIGNAL" } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $beside_cells [[$iterm getInst] getName]] } {
+        set changed 1
+        incr beside_nets
+        break
+      }
+    }
+  }
   if { $changed } {
     lappend route_nets $name
     if { [$net getWire] ne "NULL" } {
@@ -517,7 +581,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco: [dict size $moved_cells] start cells moved, [llength $route_nets] nets to route, $crossing_nets of them for crossing a new cell"
+puts "eco: [dict size $moved_cells] start cells moved, [llength $route_nets] nets to route, $crossing_nets of them for crossing a new cell and $beside_nets for a cell beside one"
 set route_file [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
 puts $route_file [join [lsort $route_nets] "\n"]
 close $route_file

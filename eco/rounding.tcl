@@ -278,19 +278,29 @@ set hold_buffers 0
 foreach hold_pin $hold_pins {
   lassign $hold_pin inst_name pin_name
   set pin [get_pins "[string map {[ \\[ ] \\]} $inst_name]/$pin_name"]
-  set location [[$block findInst [eco_db_name $inst_name]] getLocation]
+  set load [[$block findInst [eco_db_name $inst_name]] findITerm $pin_name]
+  set location [[$load getInst] getLocation]
   set microns [lmap value $location { expr { double($value) / [$block getDbUnitsPerMicron] } }]
   for { set count 0 } { $count < 4 } { incr count } {
     set slack [get_property $pin slack_min]
     if { $slack eq "INF" || $slack >= $hold_buffer_target } {
       break
     }
-    set name eco_hold_$hold_buffers
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $microns -buffer_name $name \
-      -net_name eco_hold_net_$hold_buffers
-    lappend new_insts [$block findInst $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $microns \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    # The buffer may take another name than the one asked for, so it is found as the new driver of the pin.
+    set buffer ""
+    foreach iterm [[$load getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [$iterm getInst]
+      }
+    }
+    if { $buffer eq "" || ![string match BUFx2* [[$buffer getMaster] getName]] } {
+      error "eco: no hold buffer drives $inst_name/$pin_name"
+    }
+    lappend new_insts $buffer
     incr hold_buffers
-    puts "eco: hold buffer $name ahead of $inst_name/$pin_name, which had [format %.2f $slack] ps"
+    puts "eco: hold buffer [$buffer getName] ahead of $inst_name/$pin_name, which had [format %.2f $slack] ps"
   }
 }
 puts "eco: $hold_buffers hold buffers added"

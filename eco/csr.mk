@@ -65,11 +65,20 @@ $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_patch.tcl: eco/cones.py \
 
 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/6_1_route.odb: $(4)/6_final.odb \
 		$(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_patch.tcl eco/rounding.tcl
+	# A route that stops on a pin without an access point (DRT-1231) is tried again with that pin's net routed anew.
 	mkdir -p $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/brm_slice/$(1))
 	cp $(4)/6_final.odb $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_start.odb
 	cp $(4)/6_1_fill.sdc $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_start.sdc
 	cp $(4)/6_final.spef $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_start.spef
-	$(2) run RUN_SCRIPT=$(abspath eco/rounding.tcl) RUN_LOG_NAME_STEM=eco_round
+	rm -f $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_access_pins.txt
+	for attempt in 1 2 3; do \
+		$(2) run RUN_SCRIPT=$(abspath eco/rounding.tcl) RUN_LOG_NAME_STEM=eco_round && exit 0; \
+		grep -o "DRT-1231\] Pin [^ ]* does not have access point" $(FLOW_WORK)/logs/asap7/brm_slice/$(1)/eco_round.log \
+			>$(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_access.txt || exit 1; \
+		cut -d' ' -f3 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_access.txt \
+			>>$(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_access_pins.txt; \
+	done; \
+	exit 1
 
 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_route.spef: $(FLOW_WORK)/results/asap7/brm_slice/$(1)/6_1_route.odb \
 		eco/extract.tcl
@@ -176,3 +185,16 @@ signoff-runs-csr: $(GRADE_CSR_DESIGN)
 	signoff run $(GRADE_CSR_CONFIG) --out $(BUILD)/signoff/$(TOP)_1232_csr -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k grade-csr-own-checks || status=1; \
 	exit $$status
+
+# FROZEN TABLES
+# signoff/brm_slice_csr.frozen.toml and signoff/brm_slice_1232_csr.frozen.toml are committed. These targets write them
+# again from the ECOs' results.
+.PHONY: csr-frozen-table grade-csr-frozen-table
+
+csr-frozen-table: $(CSR_RESULTS)/6_final.gds
+	python3 eco/frozen_table.py csr $(BUILD)/flow/results/asap7/brm_slice/eco/6_final.odb $(CSR_RESULTS)/eco_removed.txt \
+		$(CSR_RESULTS)/eco_patch.tcl signoff/$(TOP)_csr.frozen.toml
+
+grade-csr-frozen-table: $(GRADE_CSR_RESULTS)/6_final.gds
+	python3 eco/frozen_table.py grade1232_csr $(BUILD)/flow/results/asap7/brm_slice/grade1232_eco/6_final.odb $(GRADE_CSR_RESULTS)/eco_removed.txt \
+		$(GRADE_CSR_RESULTS)/eco_patch.tcl signoff/$(TOP)_1232_csr.frozen.toml

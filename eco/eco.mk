@@ -108,7 +108,7 @@ ROUND_OWN = CHECK_ODB=$(abspath $(ROUND_RESULTS))/6_final.odb SIGNOFF_OUT=$(BUIL
 # signoff/brm_slice_rounding.frozen.toml is committed. This target writes it again from the ECO's results.
 .PHONY: eco-frozen-table
 eco-frozen-table: $(ROUND_RESULTS)/6_final.gds
-	python3 eco/frozen_table.py rounding $(RELEASE_RESULTS)/6_final.odb $(ROUND_RESULTS)/eco_removed.txt $(ROUND_PATCH) \
+	python3 eco/frozen_table.py rounding $(BUILD)/flow/results/asap7/brm_slice/eco/6_final.odb $(ROUND_RESULTS)/eco_removed.txt $(ROUND_PATCH) \
 		signoff/$(TOP)_rounding.frozen.toml
 
 # HAND-OFF VIEWS OF RELEASE 1.1

@@ -546,6 +546,34 @@ proc eco_wire_blocks { wire } {
   return 0
 }
 
+# Tie nets keep no guides either, and the router stopped on the D pin of a spare flop whose tie net it ripped up near a
+# new cell (DRT-1231), so they are routed again too, with the nets of any pin that a failed attempt named.
+set access_nets {}
+foreach inst [$block getInsts] {
+  if { [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        dict set access_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+if { [file exists $::env(RESULTS_DIR)/eco_access_pins.txt] } {
+  set access_file [open $::env(RESULTS_DIR)/eco_access_pins.txt]
+  foreach pin_name [split [string trim [read $access_file]] "\n"] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+    if { $inst eq "NULL" || [$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] eq "NULL" } {
+      error "eco: no pin $pin_name for a route again"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr { $split + 1 }] end]] getNet]
+    if { $net ne "NULL" } {
+      dict set access_nets [$net getName] 1
+    }
+  }
+  close $access_file
+}
+
 set beside_cells {}
 foreach inst [$block getInsts] {
   if { [dict exists $new_names [$inst getName]] || [regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]] } {
@@ -575,6 +603,10 @@ foreach net [$block getNets] {
     set changed 1
     incr crossing_nets
   }
+  if { !$changed && [dict exists $access_nets $name] } {
+    set changed 1
+    incr beside_nets
+  }
   if { !$changed && [$net getSigType] eq "SIGNAL" } {
     foreach iterm [$net getITerms] {
       if { [dict exists $beside_cells [[$iterm getInst] getName]] } {
@@ -591,7 +623,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "eco: [dict size $moved_cells] start cells moved, [llength $route_nets] nets to route, $crossing_nets of them for crossing a new cell and $beside_nets for a cell beside one"
+puts "eco: [dict size $moved_cells] start cells moved, [llength $route_nets] nets to route, $crossing_nets of them for crossing a new cell and $beside_nets for a tie cell or a cell beside one"
 set route_file [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
 puts $route_file [join [lsort $route_nets] "\n"]
 close $route_file

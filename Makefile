@@ -60,26 +60,16 @@ check-floorplan: place
 check:
 	bash scripts/check.sh
 
-# The whole sign-off of the three releases. A detailed route of either flat flow peaks at about 26 GB (27 GB for
-# release 1.0 at 14 threads, 26 GB for the grade at 8 threads, run grade-r1), so no two detailed routes may overlap on the
-# 48 GB machine. Release 1.0's flow and the grade's run side by side to global routing, at their pinned thread
-# counts. Each detailed route then runs alone, beside steps that route nothing: release 1.0's, then the grade's beside
-# release 1.0's ECO and views, then the rounding ECO's beside the grade's ECO and views. The sign-off runs follow.
-# The own checks run whatever the verdict, each of them even when another fails (make -k), and the target fails if
-# any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off of the releases offered to the chip, 1.3 and 1.4 (eco/csr.mk): release 1.0's flow and ECO
+# stage and the grade's, which their ECOs start from, then both ECOs, views, sign-off runs and own checks. A detailed
+# route of either flat flow peaks at about 26 GB, and so does each ECO's route, so no two routes may overlap on the
+# 48 GB machine. The own checks run whatever the verdict, each of them even when another fails (make -k), and the
+# target fails if any fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: macro-views
-	$(MAKE) --no-print-directory -j2 grt grade-grt
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory -j2 grade-final views
-	$(MAKE) --no-print-directory -j2 eco-views grade-views
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-runs-base || status=1; \
-	$(MAKE) --no-print-directory signoff-runs-1232 || status=1; \
-	exit $$status
+signoff: signoff-csr
 
 # Releases 1.0 and 1.1 alone, as before the grade: the flow, both ECOs, the views, both sign-off runs and their own
-# checks.
+# checks. Neither release is offered to the chip any more, and release 1.1's ECO ran as recorded at commit c0e68a7.
 signoff-base: macro-views
 	$(MAKE) --no-print-directory views eco-views
 	$(MAKE) --no-print-directory signoff-runs-base

@@ -6,7 +6,7 @@ CSR_PATCH  := eco/csr_mend.patch
 CSR_SRC    := $(BUILD)/csr/src
 CSR_DESIGN := $(BUILD)/csr/design.json
 
-.PHONY: csr-src csr-bench csr-saturation csr-synth csr-patch csr-eco csr-views csr-own-checks csr-check-views \
+.PHONY: csr-src csr-bench grade-csr-bench csr-saturation csr-synth csr-patch csr-eco csr-views csr-own-checks csr-check-views \
 	grade-csr-synth grade-csr-patch grade-csr-eco grade-csr-views grade-csr-own-checks grade-csr-check-views \
 	signoff-csr signoff-runs-csr
 
@@ -37,12 +37,15 @@ SATURATION_DIR ?= $(BUILD)/csr/saturation
 csr-bench: $(CSR_DESIGN) macro-views
 	signoff run $(CSR_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/csr_bench -j 8
 
+grade-csr-bench: $(GRADE_CSR_DESIGN) macro-views
+	signoff run $(GRADE_CSR_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/grade_csr_bench -j 8
+
 csr-saturation: $(CSR_DESIGN)
 	bash scripts/bench_run.sh $(BENCH_SRC) $(SATURATION_DIR) +test=irq_saturation
 
 # ECO TEMPLATE
 # $(1) variant, $(2) its ORFS command, $(3) RTL designs of the start and its netlist's results folder, $(4) start
-# database's results folder. The changed registers come from the start's canonicalized RTL, the patch from the
+# database's results folder, $(5) settings of the timing step. The changed registers come from the start's canonicalized RTL, the patch from the
 # start's synthesized netlist, and the ECO from a copy of the start's final database.
 define functional_eco
 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/1_2_yosys.v: $(CSR_RTL_SUM)
@@ -86,7 +89,7 @@ $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_route.spef: $(FLOW_WORK)/results/a
 
 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/6_1_fill.odb: $(FLOW_WORK)/results/asap7/brm_slice/$(1)/eco_route.spef \
 		eco/timing.tcl $(FLOW_DIR)/eco_hold.tcl
-	$(2) run RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=eco_timing
+	$(2) run RUN_SCRIPT=$(abspath eco/timing.tcl) RUN_LOG_NAME_STEM=eco_timing $(5)
 
 $(FLOW_WORK)/results/asap7/brm_slice/$(1)/6_final.gds: $(FLOW_WORK)/results/asap7/brm_slice/$(1)/6_1_fill.odb
 	$(2) do-6_report
@@ -138,7 +141,9 @@ ORFS_GRADE_CSR = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(GRADE_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-$(eval $(call functional_eco,grade1232_csr,$(ORFS_GRADE_CSR),$(GRADE_RESULTS),$(GRADE_ECO_RESULTS)))
+# The grade's timing step loads the slow corner alone, as its own ECO does: with both corners in one session the
+# forwarded clocks' latency mixes them, and every blk_d* pin reads 170 ps short of setup and of hold.
+$(eval $(call functional_eco,grade1232_csr,$(ORFS_GRADE_CSR),$(GRADE_RESULTS),$(GRADE_ECO_RESULTS),CORNERS=slow))
 
 $(GRADE_CSR_DESIGN): grade1232/grade.py $(CSR_DESIGN)
 	mkdir -p $(@D)

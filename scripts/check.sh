@@ -77,8 +77,9 @@ grade_flow() {
 
 # FUNCTION
 # The flow takes 8 cores, mutants 4 and coverage 3, so that the three fill
-# the 15-core runner without more threads than cores.
-config=signoff/brm_slice.toml
+# the 15-core runner without more threads than cores. They judge release
+# 1.3's copy of the RTL, model and testbench.
+config=signoff/brm_slice_csr.toml
 
 step grade-sdc make --no-print-directory grade-sdc-check
 flow &
@@ -87,23 +88,17 @@ step function signoff run $config --only lock,design,bench,mutants --out build/s
 step coverage signoff run $config --only coverage --out build/signoff/coverage -j 3 &
 wait
 
-# ROUNDING ECO
-# The patch applies to a copy of the RTL, model and testbench, and the ECO's configuration judges that copy.
-step eco-bench make --no-print-directory eco-bench &
-step grade-bench make --no-print-directory grade-bench &
-wait
-
-# CONTROL BLOCK MEND
-# The bench of the mended copy, its interrupt test after the flag counters saturate, and the reset simulation with
-# its power-up run.
-step csr-bench make --no-print-directory csr-bench &
+# RELEASE 1.4
+# The grade's configuration judges the same copy at its period. The interrupt test after the flag counters saturate
+# runs apart, and the reset simulation adds its power-up run.
+step grade-csr-bench make --no-print-directory grade-csr-bench &
 step csr-saturation make --no-print-directory csr-saturation &
 step csr-reset-x make --no-print-directory reset-x RTL_DIR=build/csr/src/rtl RESET_X_DIR=build/reset_x_csr &
 wait
 
 # LOGS AND COUNT
-steps=(views function coverage place-gp legalize early floorplan eco-bench grade-sdc grade-place-gp grade-legalize grade-early
-  grade-floorplan grade-bench csr-bench csr-saturation csr-reset-x)
+steps=(views function coverage place-gp legalize early floorplan grade-sdc grade-place-gp grade-legalize grade-early
+  grade-floorplan grade-csr-bench csr-saturation csr-reset-x)
 passed=0
 failed=0
 names=()

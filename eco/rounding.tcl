@@ -72,7 +72,26 @@ proc eco_net { reference } {
       set net [[eco_iterm $name $pin] getNet]
     }
     port {
-      set net [[$::block findBTerm $name] getNet]
+      # An input port meets logic only through the flow's port buffer, so a new cell takes that buffer's output.
+      set bterm [$::block findBTerm $name]
+      set net [$bterm getNet]
+      if { [$bterm getIoType] eq "INPUT" } {
+        set buffers {}
+        foreach iterm [$net getITerms] {
+          if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+            lappend buffers [$iterm getInst]
+          }
+        }
+        if { [llength $buffers] == 0 } {
+          error "eco: input port $name has no port buffer"
+        }
+        set buffer [lindex [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } $buffers] 0]
+        foreach iterm [$buffer getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set net [$iterm getNet]
+          }
+        }
+      }
     }
     default {
       error "eco: the patch references $reference, which this script does not connect"

@@ -24,8 +24,7 @@ $(CSR_DESIGN): $(CSR_PATCH) $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv
 CSR_RTL_SUM := $(BUILD)/csr/rtl.sha256
 
 $(CSR_RTL_SUM): $(CSR_DESIGN)
-	cd $(CSR_SRC) && sha256sum rtl/*.sv >$(abspath $@).$$$$
-	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
+	sum=$(abspath $@).$$$$; (cd $(CSR_SRC) && sha256sum rtl/*.sv) >$$sum && { cmp -s $$sum $@ && rm $$sum || mv $$sum $@; }
 
 # BENCH
 # The interrupt test after the flag counters saturate takes over 65,535 shots, far beyond the bench's time, so it

@@ -22,7 +22,8 @@ odb = "build/flow/results/asap7/brm_slice/$variant/6_final.odb"
 gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
 
 # ECO TARGETS
-# Set from the patch before the ECO ran (eco_patch.tcl): 192 cells, of which 8 are registers, replace the 415
+# Set from the patch before the ECO ran (eco_patch.tcl): 192 cells, of which 8 are registers, and up to four hold
+# buffers ahead of the one new register behind the AHB input ports (eco/rounding.tcl) replace the 415
 # gates of the grade's netlist that fed only the changed registers, and the removed count leaves a quarter more for
 # buffers that the flow may have added to those cones. Threshold swaps add no cell, and no cell of the start may
 # move. The nets with changed pins are at most the patch's 192 new nets, the 113 nets that it reads, the
@@ -30,7 +31,7 @@ gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
 # most as many neighbours that cross a new cell may be routed again with them.
 [[goal]]
 figure = "cells_added"
-max = 192
+max = 196
 
 [[goal]]
 figure = "cells_removed"

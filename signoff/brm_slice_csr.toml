@@ -14,7 +14,8 @@ odb = "build/flow/results/asap7/brm_slice/$variant/6_final.odb"
 gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
 
 # ECO TARGETS
-# Set from the patch before the ECO ran (eco_patch.tcl): 1004 cells, of which 21 are registers, replace the 477
+# Set from the patch before the ECO ran (eco_patch.tcl): 1004 cells, of which 21 are registers, and up to four hold
+# buffers ahead of the one new register behind the AHB input ports (eco/rounding.tcl) replace the 477
 # gates of release 1.0's netlist that fed only the changed registers, and the removed count leaves a quarter more for
 # buffers that the flow may have added to those cones. Threshold swaps add no cell, and no cell of the start may
 # move. The nets with changed pins are at most the patch's 1004 new nets, the 382 nets that it reads, the
@@ -22,7 +23,7 @@ gds = "build/flow/results/asap7/brm_slice/$variant/6_final.gds"
 # most as many neighbours that cross a new cell may be routed again with them.
 [[goal]]
 figure = "cells_added"
-max = 1004
+max = 1008
 
 [[goal]]
 figure = "cells_removed"

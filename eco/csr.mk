@@ -36,9 +36,6 @@ SATURATION_DIR ?= $(BUILD)/csr/saturation
 csr-bench: $(CSR_DESIGN) macro-views
 	signoff run $(CSR_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/csr_bench -j 8
 
-grade-csr-bench: $(GRADE_CSR_DESIGN) macro-views
-	signoff run $(GRADE_CSR_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/grade_csr_bench -j 8
-
 csr-saturation: $(CSR_DESIGN)
 	bash scripts/bench_run.sh $(BENCH_SRC) $(SATURATION_DIR) +test=irq_saturation
 
@@ -147,6 +144,9 @@ $(eval $(call functional_eco,grade1232_csr,$(ORFS_GRADE_CSR),$(GRADE_RESULTS),$(
 $(GRADE_CSR_DESIGN): grade1232/grade.py $(CSR_DESIGN)
 	mkdir -p $(@D)
 	python3 grade1232/grade.py design $(CSR_DESIGN) $@
+
+grade-csr-bench: $(GRADE_CSR_DESIGN) macro-views
+	signoff run $(GRADE_CSR_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/grade_csr_bench -j 8
 
 grade-csr-synth: $(GRADE_CSR_RESULTS)/1_2_yosys.v
 grade-csr-patch: $(GRADE_CSR_RESULTS)/eco_patch.tcl

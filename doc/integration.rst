@@ -5,12 +5,41 @@ Integration notes
 give what the chip needs to place, clock, power and test a slice. The ports and registers are in the interface note,
 and the pipeline, floorplan and derivations in the plan.
 
-These notes describe release 1.0, and the section Release 1.1 gives what release 1.1 changes for the chip. The
+The releases for the chip are 1.3 and 1.4, whose section gives what they change. Releases 1.0 to 1.2 have three
+faults of the control block and are the bases that the two are made from. These notes describe release 1.0, and the
+sections Release 1.1 and Speed grade 1232 give what those releases change for the chip. The
 figures come from run ``closure-r1``, a clean ``make signoff`` on a fresh clone (flow at commit ``6ee9bc8``, ECO to
 sign-off at ``66bec46``), unless a row names another run. Its verdict is ``SIGNOFF PASS`` with 28 checks passed, and
 every own check passes, so the block is signed off. Run ``release-1.1`` rebuilt the same database from a fresh clone
 with the same figures and ``SIGNOFF PASS`` (29 passed, the record check included). The slew at the ``scan_en`` pins of ``brm_csr``, the open item of run
 ``signoff-r1``, is closed by the flow's ``scan_en`` tree (see Test).
+
+Releases 1.3 and 1.4
+--------------------
+
+Releases 1.3 and 1.4 are the releases for the chip. Each is release 1.1 or release 1.2 with the control block mend,
+made as an ECO on the database that the earlier release was built from, so its ports, pins, outline, placement and
+clock tree are those of that database (the [frozen] checks of ``signoff/brm_slice_csr.frozen.toml`` and
+``signoff/brm_slice_1232_csr.frozen.toml``). What changes for the chip:
+
+- After a core reset the core keeps its default configuration until the link reopens and the registers send the
+  current set, so ``rast_ready`` stays low after the reset while ``CTRL.enable`` reads 0.
+- ``IRQ_STATUS`` reports each flag that a trailer carried since the last counter update, also once the flag's counter
+  reads 0xFFFF.
+- ``ahb_hreadyout`` is high during an AHB reset from any power-up state, and a slice may be the only slave of its
+  bus with ``ahb_hready`` taken from its own ``ahb_hreadyout``.
+- Views: release 1.3's are in ``build/views_csr/`` (``make csr-views``) and release 1.4's in ``build/views_1232_csr/``
+  (``make grade-csr-views``), with the same files as below.
+
+Figures from run ``release-1.3``, each on the ECO's database with sign-off's parasitics:
+
+- Release 1.3: setup +4.75 / +13.65 / +17.42 ps and hold +10.23 / +9.59 / +3.12 ps at SS / TT / FF, ``core_clk``
+  insertion 307.3 ps and skew 43.3 ps at SS, 48.66 mW at TT, IR drop 1.72%.
+- Release 1.4: setup +3.85 / +12.98 / +17.16 ps and hold +6.62 / +9.35 / +2.41 ps, ``core_clk`` insertion 293.9 ps
+  and skew 76.4 ps at SS, 53.80 mW at TT, IR drop 1.92%.
+- The link models hold to the skew tables (``doc/link_skew.rst`` and ``doc/link_skew_1232.rst``) within 1.3 ps.
+- Neither release is signed off by the command: its ``equiv`` check leaves the solver's multiplier stages undecided,
+  as for release 1.1 (README, Releases 1.3 and 1.4).
 
 Release 1.1
 -----------

@@ -17,6 +17,16 @@ The record of each run is the file of its name.
      - Overflow
      - DRC
      - Cells, area (um2)
+   * - ``release-1.3``
+     - ``a662e0b``
+     - control block mend: ECOs of releases 1.3 and 1.4 on release 1.0's and the grade's databases, sign-off, own
+       checks, views
+     - +4.75 / +3.85 (SS, sign-off)
+     - 0
+     - +3.12 / +2.41 (FF, sign-off)
+     - 0 router markers
+     - 0 on 65 of 325 windows; lvs pass
+     - 58,763 / 59,695 placed
    * - ``synth-taps``
      - ``af1be63``
      - synthesis at ``NEIGHBOR_TAPS`` 2, 3, 4

@@ -13,6 +13,74 @@ The routed block of release 1.1 (signal on M2 to M7), drawn from the ECO's datab
 database of run `release-1.1` gives the same picture, pixel for pixel. Four lookup macros stand west-centre with their
 pins to the east, eight bank macros lie in two rows along the north and south edges, and the logic lies between them.
 
+## Releases 1.3 and 1.4
+
+![Routed release 1.4: the grade's layout with the mend's cells](runs/release-1.4.png)
+
+The routed block of release 1.4 (signal on M2 to M7), drawn from its ECO's final database of run `release-1.3`.
+
+Releases 1.3 and 1.4 are the releases offered to the chip. They are releases 1.1 and 1.2 with three faults of the
+control block `brm_csr` mended, which releases 1.0 to 1.2 share:
+
+- A configuration set in flight when a core reset came was taken by the core as it left reset, before its link
+  session reopened, so the core could run shots with a set that software had already replaced. The core now takes a
+  set only while its session is open (interface note, Where requests meet).
+- An `IRQ_STATUS` bit was set only when its flag counter grew, so a flag was never reported again once its counter
+  had saturated. The core now reports each flag that a trailer carried since the last counter snapshot (interface
+  note, Registers).
+- From some power-up states of the AHB side's unreset registers, `ahb_hreadyout` stayed low through the reset of a
+  slice that is the only slave on its bus, and a data phase that no master had started completed after it. A data
+  phase that waits in the synchronized reset with no transfer selected at either of the last two edges is now
+  dropped (plan, Control).
+
+The mend is `eco/csr_mend.patch`, applied after the rounding patch to a copy of the RTL, model and testbench (`make
+csr-src`). It adds a test of each fault to the testbench and to the reset simulation, and each test fails on release
+1.1's RTL and passes on the mended copy (run `release-1.3`):
+
+| Fault | Test | Release 1.1's RTL | Mended copy |
+|---|---|---|---|
+| set in flight at a core reset | `test=core_reset`, 36 reset offsets in half `hclk` cycles after a write to `CTRL` | fails: `rast_ready` high for 20 to 24 edges after three of the offsets, with beats taken | passes |
+| interrupt after saturation | `test=irq_saturation` (`make csr-saturation`), 65,537 shots cut at beat 7, each with all six flags | fails: `IRQ_STATUS` 0x00 and `ahb_irq` low | passes, 5.5 s |
+| `ahb_hreadyout` through reset | the power-up run of `make reset-x` | fails: `ahb_hreadyout` low at every edge from 4 to 20 of the reset | passes |
+
+The saturation test needs over 65,535 trailers, far beyond the bench's time of sign-off, so it runs on the RTL alone
+and in CI, not in sign-off's bench or its gate-level runs.
+
+Each release is a functional ECO made by the scripts of release 1.1 (`eco/cones.py`, `eco/rounding.tcl`,
+`eco/timing.tcl`), with its own configuration and frozen table:
+
+- Release 1.3 (`signoff/brm_slice_csr.toml`, variant `csr`) is both patches as one ECO on release 1.0's final
+  database, at 1.12 GHz. It replaces release 1.1.
+- Release 1.4 (`signoff/brm_slice_1232_csr.toml`, variant `grade1232_csr`) is the mend alone as an ECO on the
+  grade's final database, at 1.232 GHz. It replaces release 1.2 in the chip's faster bin.
+
+| Figure | Limit | Release 1.3 (`brm_slice_csr`) | Release 1.4 (`brm_slice_1232_csr`) |
+|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 passed, `equiv` open | 27 passed; `equiv` open, `goals` failed on `cells_added` 193 against 192 (below) |
+| Cells added, removed, moved; nets routed again | ECO targets | 1,005, 429, 0; 3,746 | 193, 377, 0; 1,391 |
+| Setup `func`, SS / TT / FF (ps) | 0 | +4.75 / +13.65 / +17.42 | +3.85 / +12.98 / +17.16 |
+| Hold `func`, SS / TT / FF (ps) | 0 | +10.23 / +9.59 / +3.12 | +6.62 / +9.35 / +2.41 |
+| `core_clk` insertion, skew at SS | 350 ps, 80 ps | 307.3 ps, 43.3 ps | 293.9 ps, 76.4 ps |
+| Power at TT, static IR drop | at most 3% per rail | 48.66 mW, 1.72% | 53.80 mW, 1.92% |
+| Registers, logic cells | about 50,000 instances | 8,986, 48,533 | 8,986, 48,533 |
+| Detailed route, DRC, LVS | clean | 0 markers, 0 violations on 65 of 325 windows, pass | 0 markers, 0 violations on 65 of 325 windows, pass |
+| Own checks | pass | every one passes: utilization 56.8%, SLVT 12.1%, link skew at SS and FF, scan shift through 16 chains of 8,986 flops with 0 errors, both reset runs, IR | every one passes: utilization 57.2%, SLVT 13.5%, link skew at SS and FF, scan shift through 16 chains of 8,986 flops with 0 errors, both reset runs, IR |
+| View checks | pass | `make csr-check-views` passes (link model within 1.26 ps of `doc/link_skew.rst`) | `make grade-csr-check-views` passes (38 items; link model within 1.29 ps of `doc/link_skew_1232.rst`) |
+
+The figures are those of run `release-1.3`: `signoff run --record` on each ECO's database, the own checks and the
+view checks. Release 1.4's goals had left out the hold buffer that the ECO script adds ahead of the new register
+behind the AHB input ports, so both tables now allow the patch's cells and up to four hold buffers (196 and 1,008);
+release 1.4's other 17 goals passed, and the goals were not run again. The `equiv` item of both is the command's fault
+of release 1.1 (`signoff/pending`), so neither release is signed off by the command, and their release runs were not
+run. Timing, clock tree and link skew equal those of the releases they replace within a few tenths of a picosecond,
+since the ECOs kept every placed cell and the clock tree.
+
+Releases 1.0, 1.1 and 1.2 have the three faults and are no longer offered to the chip. `make` still builds release
+1.0's and the grade's databases, which the two ECOs start from. Release 1.1's own ECO, views and sign-off (`make
+eco-round`, `make eco-views`, `make signoff-base`) stay in the tree outside the build and CI, and ran as recorded at
+commit `c0e68a7`; the ECO scripts have since gained the hold buffers, the port buffers and the routes of tie nets that
+releases 1.3 and 1.4 needed.
+
 ## Speed grade 1232 (release 1.2)
 
 ![Routed grade 1232: the same outline, macros and pins as release 1.0](runs/release-1.2.png)
@@ -164,8 +232,8 @@ every corner, and on the specification's macro power, and are estimates.
 ## Status
 
 The RTL is frozen at commit `af1be63`, with the outline (444 rows, die 248.40 x 124.20 um). Since then an RTL
-change needs a reason from a report, a review or a failing test, and CI runs coverage. Release 1.1's change is made
-only in the patched copy of `make eco-src`.
+change needs a reason from a report, a review or a failing test, and CI runs coverage. The changes of releases 1.1
+to 1.4 are made only in the patched copies of `make eco-src` and `make csr-src`.
 
 Closed:
 
@@ -188,17 +256,23 @@ Closed:
   and the `clear_all` mutant is proved equal to the original, on release 1.0's RTL (`proofs-r1`) and on the patched
   copy (`proofs-r2`). Sign-off still counts both as survivors, since its bench may not reach inside the design.
 
+- The three faults of the control block, each with a test that fails on release 1.1's RTL and passes on the mended
+  copy, and the mend as ECOs of releases 1.3 and 1.4 with every router marker cleared (`release-1.3`).
+
 Open:
 
+- Releases 1.3 and 1.4 are not signed off by the command: their `equiv` item (`brm_slice_csr:equiv:registers`,
+  `brm_slice_1232_csr:equiv:registers` in `signoff/pending`) is the command's fault of release 1.1, with the
+  solver's multiplier stages undecided and none found to differ (`release-1.3`). The stand-in is `eco/cones.py
+  registers`. Their release runs were not run, since they cannot pass while it stands.
 - Speed grade 1232: its `core_clk` skew at SS keeps 3.6 ps of margin (76.4 ps of 80, `release-1.2-eco`). Both ends
   are placed on purpose (the early read pointer, the matched link leaves), so a change of the tree or the spare grid
   must run `clock_tree` before anything else.
 - Hold at FF inside the block is thin: +2.88 ps in the grade (`release-1.2-eco`) and +1.47 ps in release 1.0
   (`closure-r1`). The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing
   at a top than alone; neither release was timed flat at a top (integration notes, Speed grade 1232).
-- `make signoff` of all three releases has not been run as one command; it is estimated from the step times of
-  `release-1.2` and `release-1.1` at over six hours. `make signoff-base` and `make signoff-1232` build one release
-  each.
+- `make signoff`, which now builds and signs off releases 1.3 and 1.4, has not been run as one command. Run
+  `release-1.3` made its steps one by one on one build, with the failed attempts that it records.
 - `brm_slice_rounding:equiv:registers` (`signoff/pending`, a fault of the command): 209 of 8,978 registers of the
   solver's multiplier stages are undecided, none differs (`release-1.1`, `equiv-r1`). The stand-in is
   `eco/cones.py registers`. Release 1.1's release run cannot pass while it stands.
@@ -217,9 +291,9 @@ Open:
 | `tb/`, `model/` | self-checking testbench, reference model, macro models and the Murphi models of the bank protocol |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | OpenROAD-flow-scripts configuration and the Tcl hooks (floorplan, pins, macros, power grid, scan) |
-| `eco/` | the rounding ECO of release 1.1: the patch, the cone finder, the ECO scripts and their make rules |
+| `eco/` | the functional ECOs: the rounding patch of release 1.1 and the control block mend of releases 1.3 and 1.4, the cone finder, the ECO scripts, the frozen table writer and their make rules |
 | `grade1232/` | speed grade 1232: its mode SDCs and the script that writes them from `constraints/`, its flow settings and hooks (spare cells, clock tree, ECO), its checks (spares, path classes) and make rules |
-| `signoff/` | sign-off configurations of release 1.0, of the rounding ECO and of speed grade 1232, the parts they include, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of releases 1.0 to 1.4 (`brm_slice`, `_rounding`, `_1232`, `_csr`, `_1232_csr`), the parts they include, locked limits and the list of open items |
 | `scripts/` | the project's own checks and proofs |
 | `tests/cases/` | inputs that the own checks are tried on: a script that takes one link arc out of a Liberty model, one that makes a hand-off SDC source a missing file, and the two `clear_all` mutants of the proof as patches |
 | `doc/` | specification (`plan.rst`), interface, design review and integration notes |
@@ -235,7 +309,7 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: bench and mutants, coverage, and release 1.0's and the grade's flows through global placement side by side, then `signoff run --early` and the floorplan and scan check (with the spare cells for the grade) on legalized copies of those placements; 23 min 33 s on a clean clone of `d4b620b` with an empty HOME, beside a sign-off run (run `ci-r7`) |
+| `make check` | the test command, which CI runs: bench, mutants and coverage of release 1.3's copy, release 1.4's bench, the saturation test and the reset simulation of the mended copy, and release 1.0's and the grade's flows through global placement side by side, then `signoff run --early` and the floorplan and scan check (with the spare cells for the grade) on legalized copies of those placements; 12 min 46 s on a clean clone of `a662e0b` with an empty HOME, beside release 1.3's own checks (run `release-1.3`) |
 | `make bench` | `signoff run` on the testbench alone |
 | `make taps` | the testbench at `NEIGHBOR_TAPS` 3 and 4 |
 | `make reset-x` | four-state reset simulation in Icarus |
@@ -246,8 +320,11 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make eco-src`, `make eco-bench` | the patched copy of RTL, model and testbench in `build/eco/`, and the ECO configuration's lock, design and bench checks on it |
 | `make eco-synth`, `make eco-patch`, `make eco-round`, `make eco-views` | the rounding ECO: the patched RTL's synthesis, the changed registers and their cones, the ECO on release 1.0's database in the variant `rounding`, and release 1.1's views in `build/views_rounding/` |
 | `make eco-frozen-table` | `signoff/brm_slice_rounding.frozen.toml` written again from the ECO's results |
-| `make signoff` | the flows to GDS, the views, a whole `signoff run` and the own checks, for release 1.0, the rounding ECO and speed grade 1232, with one detailed route at a time (not run whole; estimated at over six hours; outside CI) |
-| `make signoff-base`, `make signoff-1232` | the same for releases 1.0 and 1.1 alone (4 h 48 min at 14 threads in run `release-1.1`, as `make signoff` was then), or for the grade with release 1.0's flow that its frozen check needs (3 h 38 min to the grade's sign-off in run `release-1.2`, whose sign-off run took 27 min) |
+| `make signoff` | releases 1.3 and 1.4 (`make signoff-csr`): release 1.0's and the grade's flows and ECO stages, both ECOs of the mend, their views, whole `signoff run`s and own checks, with one route at a time (not run whole; outside CI) |
+| `make csr-src`, `make csr-bench`, `make grade-csr-bench`, `make csr-saturation` | the mended copy of RTL, model and testbench in `build/csr/`, the lock, design and bench checks of releases 1.3 and 1.4 on it, and its interrupt test after the flag counters saturate (`BENCH_SRC` names another copy) |
+| `make csr-eco`, `make csr-views`, `make csr-own-checks`, `make csr-check-views`, `make csr-frozen-table` | release 1.3: the ECO on release 1.0's database in the variant `csr` (synthesis, cones and patch before it), its views in `build/views_csr/`, own checks, view checks and frozen table |
+| `make grade-csr-eco`, `make grade-csr-views`, `make grade-csr-own-checks`, `make grade-csr-check-views`, `make grade-csr-frozen-table` | the same for release 1.4 on the grade's database, in the variant `grade1232_csr` and `build/views_1232_csr/` |
+| `make signoff-base`, `make signoff-1232` | the flows, views, sign-off and own checks of releases 1.0 and 1.1 alone (4 h 48 min at 14 threads in run `release-1.1`, as `make signoff` was then), or for the grade with release 1.0's flow that its frozen check needs (3 h 38 min to the grade's sign-off in run `release-1.2`, whose sign-off run took 27 min) |
 | `make own-checks` | link skew table, clock insertion and skew, utilization and SLVT share, scan shift through every chain, the four-state reset simulation and the IR drop per rail with its feed points |
 | `make macro-views` | the SRAM Liberty that sign-off reads, without the platform's stand-in power |
 | `make coverage` | line and branch coverage of the bench |

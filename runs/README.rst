@@ -17,6 +17,15 @@ The record of each run is the file of its name.
      - Overflow
      - DRC
      - Cells, area (um2)
+   * - ``equiv-r3``
+     - ``08e88fb`` (build of ``release-1.3``)
+     - ``equiv`` of releases 1.3 and 1.4 again: 209 of 8,986 registers undecided in each, as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``release-1.3``
      - ``a662e0b``
      - control block mend: ECOs of releases 1.3 and 1.4 on release 1.0's and the grade's databases, sign-off, own

@@ -204,8 +204,9 @@ checks. The last column names the check and the run that covered each case, and 
      - minor
      - ``make signoff`` keeps the ECO and the sign-off runs out of the window of the two flows and runs the grade's
        sign-off after release 1.0's flow. CI runs the grade's flow through global placement.
-     - the release run's recorded wall time: ``make signoff-1232`` reached the grade's sign-off in 3 h 38 min in run
-       ``release-1.2``; ``make signoff`` of all three releases was not run whole
+     - the recorded wall time: ``make signoff-1232`` reached the grade's sign-off in 3 h 38 min in run
+       ``release-1.2``, and ``make signoff`` of releases 1.3 and 1.4 ran whole in 3 h 40 min, exit status 0, in run
+       ``signoff-csr-r1``
    * - 26
      - The locked testbench must run at the grade's period.
      - minor

@@ -31,7 +31,8 @@ clock tree are those of that database (the [frozen] checks of ``signoff/brm_slic
 - Views: release 1.3's are in ``build/views_csr/`` (``make csr-views``) and release 1.4's in ``build/views_1232_csr/``
   (``make grade-csr-views``), with the same files as below.
 
-Figures from run ``release-1.3``, each on the ECO's database with sign-off's parasitics:
+Figures from run ``release-1.3``, given again by one ``make signoff`` from an empty build folder in run
+``signoff-csr-r1``, each on the ECO's database with sign-off's parasitics:
 
 - Release 1.3: setup +4.75 / +13.65 / +17.42 ps and hold +10.23 / +9.59 / +3.12 ps at SS / TT / FF, ``core_clk``
   insertion 307.3 ps and skew 43.3 ps at SS, 48.66 mW at TT, IR drop 1.72%.

@@ -810,7 +810,7 @@ The chip's faster bin runs the column at a shot rate of 2.2 MHz, so ``core_clk``
 1.232 GHz (811.688 ps) and the forwarded clocks at 616 MHz. Cycle counts do not change: a shot still takes at most
 560 cycles and a beat at most 22 cycles of latency. The grade is a configuration of its own, ``brm_slice_1232``, and
 a layout of its own in the outline and pin positions of release 1.0, so that the chip can place either grade.
-Releases 1.0 and 1.1 stay as they are and ``make signoff`` still builds them.
+Releases 1.0 and 1.1 stay as they are, and ``make`` still builds release 1.0's database.
 
 Function
 ~~~~~~~~

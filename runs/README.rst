@@ -17,6 +17,16 @@ The record of each run is the file of its name.
      - Overflow
      - DRC
      - Cells, area (um2)
+   * - ``signoff-csr-r1``
+     - ``08e88fb``, fresh clone, empty build folder
+     - one ``make signoff`` of releases 1.3 and 1.4, 3 h 39 min 44 s, exit 0: both ``SIGNOFF OPEN`` (28 passed,
+       ``equiv`` open), every own check and view check passes; every figure equal to ``release-1.3``'s
+     - +4.75 / +3.85 (SS, sign-off)
+     - 0
+     - +3.12 / +2.41 (FF, sign-off)
+     - 0 router markers
+     - 0 on 65 of 325 windows; lvs pass
+     - 58,763 / 59,695 placed
    * - ``equiv-r3``
      - ``08e88fb`` (build of ``release-1.3``)
      - ``equiv`` of releases 1.3 and 1.4 again: 209 of 8,986 registers undecided in each, as before

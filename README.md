@@ -56,7 +56,7 @@ Each release is a functional ECO made by the scripts of release 1.1 (`eco/cones.
 
 | Figure | Limit | Release 1.3 (`brm_slice_csr`) | Release 1.4 (`brm_slice_1232_csr`) |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 passed, `equiv` open | 27 passed; `equiv` open, `goals` failed on `cells_added` 193 against 192 (below) |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 passed, `equiv` open | `SIGNOFF OPEN`, 28 passed, `equiv` open |
 | Cells added, removed, moved; nets routed again | ECO targets | 1,005, 429, 0; 3,746 | 193, 377, 0; 1,391 |
 | Setup `func`, SS / TT / FF (ps) | 0 | +4.75 / +13.65 / +17.42 | +3.85 / +12.98 / +17.16 |
 | Hold `func`, SS / TT / FF (ps) | 0 | +10.23 / +9.59 / +3.12 | +6.62 / +9.35 / +2.41 |
@@ -67,13 +67,14 @@ Each release is a functional ECO made by the scripts of release 1.1 (`eco/cones.
 | Own checks | pass | every one passes: utilization 56.8%, SLVT 12.1%, link skew at SS and FF, scan shift through 16 chains of 8,986 flops with 0 errors, both reset runs, IR | every one passes: utilization 57.2%, SLVT 13.5%, link skew at SS and FF, scan shift through 16 chains of 8,986 flops with 0 errors, both reset runs, IR |
 | View checks | pass | `make csr-check-views` passes (link model within 1.26 ps of `doc/link_skew.rst`) | `make grade-csr-check-views` passes (38 items; link model within 1.29 ps of `doc/link_skew_1232.rst`) |
 
-The figures are those of run `release-1.3`: `signoff run --record` on each ECO's database, the own checks and the
-view checks. Release 1.4's goals had left out the hold buffer that the ECO script adds ahead of the new register
-behind the AHB input ports, so both tables now allow the patch's cells and up to four hold buffers (196 and 1,008);
-release 1.4's other 17 goals passed, and the goals were not run again. The `equiv` item of both is the command's fault
-of release 1.1 (`signoff/pending`), so neither release is signed off by the command, and their release runs were not
-run. Timing, clock tree and link skew equal those of the releases they replace within a few tenths of a picosecond,
-since the ECOs kept every placed cell and the clock tree.
+The figures are those of run `signoff-csr-r1`: one `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
+`08e88fb` with an empty build folder, 3 h 39 min 44 s of wall time with exit status 0, then the view checks. It gave
+every sign-off figure of run `release-1.3`, which made the same steps one by one, and views equal to that run's but
+for time stamps. Both ECOs count the patch's cells and up to four hold buffers that the ECO script may add behind the
+AHB input ports (196 and 1,008 cells added at most). The `equiv` item of both is the command's fault of release 1.1
+(`signoff/pending`, tried again in run `equiv-r3`), so neither release is signed off by the command, and their
+release runs were not run. Timing, clock tree and link skew equal those of the releases they replace within a few
+tenths of a picosecond, since the ECOs kept every placed cell and the clock tree.
 
 Releases 1.0, 1.1 and 1.2 have the three faults and are no longer offered to the chip. `make` still builds release
 1.0's and the grade's databases, which the two ECOs start from. Release 1.1's own ECO, views and sign-off (`make
@@ -126,8 +127,6 @@ checks, the views of all three releases, their view checks and the release runs 
   was 0.6 ps of hold off the mode SDC in `shift`, which `make check-views` now catches; the other earlier files were
   not checked so. `make
   check-views` passes on the views of each release.
-- `make signoff` of all three releases was not run as one command. From this run's step times it is estimated at over
-  six hours, so `make signoff-base` and `make signoff-1232` build one release each.
 
 | Target | Limit | Release 1.1 (`release-1.1`) | Grade 1232 (`release-1.2-eco`) |
 |---|---|---|---|
@@ -258,26 +257,26 @@ Closed:
 
 - The three faults of the control block, each with a test that fails on release 1.1's RTL and passes on the mended
   copy, and the mend as ECOs of releases 1.3 and 1.4 with every router marker cleared (`release-1.3`).
+- `make signoff` of releases 1.3 and 1.4 as one command from an empty build folder, with every check but `equiv` and
+  every own check passing (`signoff-csr-r1`).
 
 Open:
 
 - Releases 1.3 and 1.4 are not signed off by the command: their `equiv` item (`brm_slice_csr:equiv:registers`,
   `brm_slice_1232_csr:equiv:registers` in `signoff/pending`) is the command's fault of release 1.1, with the
-  solver's multiplier stages undecided and none found to differ (`release-1.3`). The stand-in is `eco/cones.py
-  registers`. Their release runs were not run, since they cannot pass while it stands.
+  solver's multiplier stages undecided and none found to differ (`release-1.3`, `equiv-r3`, `signoff-csr-r1`). The
+  stand-in is `eco/cones.py registers`. Their release runs were not run, since they cannot pass while it stands.
 - Speed grade 1232: its `core_clk` skew at SS keeps 3.6 ps of margin (76.4 ps of 80, `release-1.2-eco`). Both ends
   are placed on purpose (the early read pointer, the matched link leaves), so a change of the tree or the spare grid
   must run `clock_tree` before anything else.
-- Hold at FF inside the block is thin: +2.88 ps in the grade (`release-1.2-eco`) and +1.47 ps in release 1.0
-  (`closure-r1`). The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in flat timing
-  at a top than alone; neither release was timed flat at a top (integration notes, Speed grade 1232).
-- `make signoff`, which now builds and signs off releases 1.3 and 1.4, has not been run as one command. Run
-  `release-1.3` made its steps one by one on one build, with the failed attempts that it records.
+- Hold at FF is thin on input paths: +3.12 ps in release 1.3 from `scan_in[1]` to `u_rast_if.skid[0][11]`, which
+  rests on three threshold swaps of release 1.0's ECO stage (+1.47 ps in release 1.0, `closure-r1`), and +2.41 ps in
+  release 1.4 from `rast_dose[16]` to `u_rast_if.in_dose[16]` (`signoff-csr-r1`). A new route would give the input
+  paths margin of their own. The sign-off command's notes on closing report hold inside a block 4 to 6 ps worse in
+  flat timing at a top than alone; neither release was timed flat at a top (integration notes, Speed grade 1232).
 - `brm_slice_rounding:equiv:registers` (`signoff/pending`, a fault of the command): 209 of 8,978 registers of the
   solver's multiplier stages are undecided, none differs (`release-1.1`, `equiv-r1`). The stand-in is
   `eco/cones.py registers`. Release 1.1's release run cannot pass while it stands.
-- Release 1.1's worst hold, +3.43 ps at FF on `scan_in[1]` to the first register of chain 1 (+1.47 ps in release 1.0), rests on
-  three threshold swaps of release 1.0's ECO stage. A new route would give the scan input paths margin of their own.
 - The sign-off DRC ran on 65 of the die's 325 windows, as the command draws them.
 - All SRAM timing and power rest on the platform's abstract views and on the specification's macro power, so those
   figures are estimates.
@@ -320,7 +319,7 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 | `make eco-src`, `make eco-bench` | the patched copy of RTL, model and testbench in `build/eco/`, and the ECO configuration's lock, design and bench checks on it |
 | `make eco-synth`, `make eco-patch`, `make eco-round`, `make eco-views` | the rounding ECO: the patched RTL's synthesis, the changed registers and their cones, the ECO on release 1.0's database in the variant `rounding`, and release 1.1's views in `build/views_rounding/` |
 | `make eco-frozen-table` | `signoff/brm_slice_rounding.frozen.toml` written again from the ECO's results |
-| `make signoff` | releases 1.3 and 1.4 (`make signoff-csr`): release 1.0's and the grade's flows and ECO stages, both ECOs of the mend, their views, whole `signoff run`s and own checks, with one route at a time (not run whole; outside CI) |
+| `make signoff` | releases 1.3 and 1.4 (`make signoff-csr`): release 1.0's and the grade's flows and ECO stages, both ECOs of the mend, their views, whole `signoff run`s and own checks, with one route at a time (3 h 40 min in run `signoff-csr-r1`; outside CI) |
 | `make csr-src`, `make csr-bench`, `make grade-csr-bench`, `make csr-saturation` | the mended copy of RTL, model and testbench in `build/csr/`, the lock, design and bench checks of releases 1.3 and 1.4 on it, and its interrupt test after the flag counters saturate (`BENCH_SRC` names another copy) |
 | `make csr-eco`, `make csr-views`, `make csr-own-checks`, `make csr-check-views`, `make csr-frozen-table` | release 1.3: the ECO on release 1.0's database in the variant `csr` (synthesis, cones and patch before it), its views in `build/views_csr/`, own checks, view checks and frozen table |
 | `make grade-csr-eco`, `make grade-csr-views`, `make grade-csr-own-checks`, `make grade-csr-check-views`, `make grade-csr-frozen-table` | the same for release 1.4 on the grade's database, in the variant `grade1232_csr` and `build/views_1232_csr/` |

@@ -17,6 +17,15 @@ The record of each run is the file of its name.
      - Overflow
      - DRC
      - Cells, area (um2)
+   * - ``ci-r8``
+     - ``313f27d``
+     - CI on a fresh clone: 958 s, ``check: 15 passed, 0 failed``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``signoff-csr-r1``
      - ``08e88fb``, fresh clone, empty build folder
      - one ``make signoff`` of releases 1.3 and 1.4, 3 h 39 min 44 s, exit 0: both ``SIGNOFF OPEN`` (28 passed,

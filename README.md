@@ -308,7 +308,7 @@ Icarus Verilog, Python 3, GNU patch (for the ECO's copy) and, for `make model` o
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: bench, mutants and coverage of release 1.3's copy, release 1.4's bench, the saturation test and the reset simulation of the mended copy, and release 1.0's and the grade's flows through global placement side by side, then `signoff run --early` and the floorplan and scan check (with the spare cells for the grade) on legalized copies of those placements; 12 min 46 s on a clean clone of `a662e0b` with an empty HOME, beside release 1.3's own checks (run `release-1.3`) |
+| `make check` | the test command, which CI runs: bench, mutants and coverage of release 1.3's copy, release 1.4's bench, the saturation test and the reset simulation of the mended copy, and release 1.0's and the grade's flows through global placement side by side, then `signoff run --early` and the floorplan and scan check (with the spare cells for the grade) on legalized copies of those placements; 16 min on a clean clone of `313f27d` with an empty HOME (run `ci-r8`) |
 | `make bench` | `signoff run` on the testbench alone |
 | `make taps` | the testbench at `NEIGHBOR_TAPS` 3 and 4 |
 | `make reset-x` | four-state reset simulation in Icarus |

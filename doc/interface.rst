@@ -212,8 +212,8 @@ only when its last record is written, so the map is loaded in rows of four.
 - ``STATUS[2]`` reads 1 while written records still wait in the map FIFO.
 - Write the map with ``CTRL.enable`` low, since records already read ahead keep their old value (see Where requests
   meet). After a pause with enable low the lookup starts again at beat 0, so it reads the new map. To change the map
-  while shots run, write ``CTRL.enable`` 0, wait until ``STATUS[1]`` reads 0 and the rasterizer has then sent the last
-  beat of a shot, and write the map.
+  while shots run, write ``CTRL.enable`` 0, wait until ``STATUS[1]`` reads 0 and then until the shot in progress, if
+  any, has had its last beat taken, and write the map.
 
 Worked example
 ~~~~~~~~~~~~~~

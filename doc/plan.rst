@@ -225,8 +225,9 @@ A link session guards all three (see Resets).
 - A counter snapshot is sent after each trailer and whenever a session opens. The core marks each flag that a trailer
   has carried since the previous snapshot and sends those bits with it, so a flag is reported after its counter has
   saturated, and the first snapshot after a core reset sets no interrupt bit. A counter update wins over a write-one-to-clear of the same ``IRQ_STATUS`` bit at one edge.
-- Map writes in the two or three ``hclk`` cycles before the AHB side sees a core reset get OKAY and are lost with the
-  closing session. Software reloads the map after a core reset anyway, since the map RAM is not cleared.
+- Map writes that end just before the AHB side sees a core reset get OKAY and are lost with the closing session,
+  together with records still in the map FIFO (interface note, Map load). Software rewrites the map after every core
+  reset, since the map RAM is not cleared.
 
 Unit interfaces
 ---------------
